@@ -1,0 +1,263 @@
+Plan of the dpd macro
+=====================
+
+``dpd`` is the transmit linearizer of one E-band transmit chain. It takes a 750 MS/s stream of 12-bit I/Q
+samples from the north, equalizes it in the frequency domain by overlap-save, predistorts it with a memory
+polynomial held in gain tables, and sends it south to the DAC. A training engine captures the predistorter
+output and the PA feedback, finds their lag and accumulates the indirect-learning sums for the control
+processor. Configuration packets ride a 16-bit chain from west to east. The chip abuts four instances in a
+row, one per power amplifier, so the block is an arrayable ASAP7 hard macro closed at 1.0 GHz.
+
+Everything seen at the ports and registers is specified in ``doc/interface.rst``. This plan gives the
+arithmetic, the units, the memories, the clocking and the floorplan. The NumPy model in ``model/`` is the
+reference for every number below.
+
+Units
+-----
+
+=====================  ==============================  ==========================================  =============================
+unit                   module                          work                                        macros
+=====================  ==============================  ==========================================  =============================
+timebase               ``dpd_timebase``                block phase, strobe alignment, restart       none
+framer                 ``dpd_framer``                  sample ring, frame read in transform order   framer RAM, 64x64 two-port
+forward transform      ``dpd_fft`` (``INVERSE=0``)     serial commutator DIF, 5 ``dpd_fft_stage``   none
+equalizer              ``dpd_equalizer``               per-bin complex multiply                     coefficient RAM, 64x64
+inverse transform      ``dpd_fft`` (``INVERSE=1``)     conjugate twiddles, exchanges reversed       none
+output buffer          ``dpd_outbuf``                  drop overlap, natural order, round to 12     output RAM, 64x64
+predistorter           ``dpd_predistorter``            index, gain lookup, multiply, sum            one 128x64 two-port per tap
+                       with ``dpd_pd_tap``
+training engine        ``dpd_train``                   capture, lag search, basis sums              capture 256x64, result 128x64
+configuration          ``dpd_config``                  chain register, packets, registers, swap     none
+wrappers               ``dpd_ram_*``,                  one per macro type and the ICG               the macros
+                       ``dpd_clock_gate``
+=====================  ==============================  ==========================================  =============================
+
+``MEM_TAPS`` (2 to 4) sets the number of gain tables and the size of the training basis, and leaves the
+throughput unchanged. Its value is chosen from the first synthesis (see Sizing).
+
+Block schedule
+--------------
+
+A block is 32 cycles, and it carries at most 24 new samples, so the input rate is 0.75 samples per cycle. The
+framer builds a 32-sample frame from the last 8 samples of the previous block and the 24 new ones. The two
+transforms and the equalizer take one complex sample per cycle and so are busy in every cycle.
+
+The latency is fixed per sample. The framer records an accept flag for every accepted sample, and the flag is
+delayed by exactly L = 169 cycles to become ``dac_valid``. Alongside the flag, the delay line carries the block
+boundary, the restart mark (first block after reset or realignment) and the block's set bit, so that the
+output buffer, the predistorter and the status all act on the delayed boundary whether or not the block
+holds samples. At each delayed boundary the output buffer resets its read pointer to slot 0 of the new block
+and discards unreleased samples of the old one. Each delayed flag releases the next slot.
+
+L must cover the worst arrival pattern. The output buffer receives the inverse transform's results in the
+transform's input order, and natural index 8 + j of the frame leaves the inverse transform t(8 + j) cycles
+after index 0, where t is the order given under Transforms. For front-loaded samples, slot j arrives j cycles
+after the boundary, so the output buffer must wait max over j of t(8 + j) - j = 23 cycles (slots 1, 3, 5
+and 7). The budget below meets L; the RTL keeps its own stage latencies in its comments, and the bench checks
+every sample's latency against L.
+
+===================================================================  ======
+stage                                                                cycles
+===================================================================  ======
+input register, ring write, wait for the last sample of the block    34
+framer read and reorder                                              3
+forward transform (exchange buffers 7 + 3 + 1 + 15 = 26, five PEs)    40
+equalizer (RAM read, multiply, round)                                6
+inverse transform                                                    40
+output buffer (RAM write, wait for natural order, read)              up to 34
+predistorter and output register                                     12
+L                                                                    169
+===================================================================  ======
+
+The limit is 200 cycles. The framer RAM and the output RAM each hold four blocks, so a datapath that is
+faster than the budget only makes samples wait longer in the output RAM.
+
+Number formats
+--------------
+
+All values are two's complement. Rounding is to nearest with ties away from zero, and every narrowing
+saturates. We write rnd(v, s) for v / 2^s rounded so, and sat_w(v) for v clamped to
+[-2^(w-1), 2^(w-1) - 1]. A complex product is computed exactly and each part is rounded on its own.
+
+==========================  =====  ================  ============================================
+quantity                    bits   unit (value 1.0)  note
+==========================  =====  ================  ============================================
+port samples, DAC output    12     2048              full scale +-1
+transform data              14     4096              input is the port sample shifted left by one
+twiddle factors             15     8192              only -8192 to 8192 occur, see Transforms
+equalizer coefficients      14     4096              gain range -2 to +2
+predistorter gains          14     4096              gain range -2 to +2
+training sums               32     integer           saturating accumulation
+==========================  =====  ================  ============================================
+
+Framer
+------
+
+Block b's frame is f[0..31]. f[i] for i < 8 is slot 16 + i of block b - 1, and f[8 + j] is slot j of block b,
+each shifted left by one into 14 bits. A slot that received no sample reads as zero. In the first block after
+reset or a realignment, f[0..7] is zero. The ring keeps four blocks of 32 slots, two samples a word, and the
+frame is read in the transform's input order.
+
+Transforms
+----------
+
+Both transforms are 32-point radix-2 decimation-in-frequency serial commutator FFTs, as in The Serial
+Commutator FFT, Section IV. Each of the five stages has a processing element with half a butterfly and half a
+rotator (Section IV-A, Table I), and the stages are joined by elementary bit exchanges of serial data
+(Section IV-B, Fig. 5) with buffer lengths 7, 3, 1 and 15 in the forward transform and 15, 1, 3 and 7 in the
+inverse.
+
+Arithmetic. We describe the transform on an array x[0..31] held in position order. Stage s (1 to 5) pairs
+positions p and p + h, h = 2^(5-s), for every p with bit (5 - s) clear, and uses the twiddle index
+phi = (p mod h) * 2^(s-1). With a = x[p], b = x[p + h] and W = W(phi):
+
+- unscaled stage: x[p] = sat14(a + b), x[p + h] = sat14(rnd((a - b) * W, 13))
+- scaled stage (divide by 2): x[p] = sat14(rnd(a + b, 1)), x[p + h] = sat14(rnd((a - b) * W, 14))
+
+The forward transform scales in stages 1 and 2 (1/4 in all) and uses W(phi) = round(8192 e^(-j 2 pi phi/32)).
+The inverse scales in stages 1, 2 and 3 (1/8) and uses the conjugate twiddles. W(0) = 8192 and
+W(8) = -8192j (+8192j in the inverse) are trivial rotations, made by passing or swapping and negating the parts,
+so that every other twiddle, whose parts are at most 8035, fits 14 bits.
+
+Orders. In the forward transform, the frame sample f[n] enters at array position n, and after stage 5
+position p holds bin k = bitrev5(p). In the inverse, bin k enters at position k, and position p ends holding
+output sample n = bitrev5(p). On the serial stream, with time bits t4..t0 of the cycle within the block:
+
+- forward input: n = 16 t0 + 8 t3 + 4 t2 + 2 t1 + t4
+- forward output and inverse input: k = 16 t0 + 8 t4 + 4 t1 + 2 t2 + t3
+- inverse output: n = 16 t0 + 8 t3 + 4 t2 + 2 t1 + t4, the forward input order again
+
+The bit exchanges of the forward transform swap time bit t0 with t3, t2, t1 and t4 in turn, so that the pair
+of stage s always arrives in consecutive cycles. The inverse swaps t0 with t4, t1, t2 and t3, since it starts
+from the forward output order. The model checks both against numpy.fft.
+
+Headroom. A complex tone centred on a bin with amplitude A (in port units) gives a forward output of
+32 * 2A / 4 = 16A, so it saturates the forward transform above A = 512, about -12 dBFS. Traffic at -12 dBFS rms
+peaks well inside the 14-bit range. The model's headroom test records both figures.
+
+Equalizer
+---------
+
+Bin k of block b is multiplied by coefficient C_s[k] of the block's set s:
+Y[k] = sat14(rnd(X[k] * C_s[k], 12)). The coefficient RAM holds 32 bins for each set at address {set, bin},
+real part in bits 13:0 and imaginary part in bits 29:16 of the word. The equalizer reads one bin a cycle in
+the forward transform's output order.
+
+Output buffer
+-------------
+
+The inverse output y[n] is rounded to 12 bits, z[n] = sat12(rnd(y[n], 1)). Indices 0 to 7 are dropped (the
+overlap) and index 8 + j is slot j of the block's output. The output RAM holds four blocks, two samples a
+word, and is read in natural order, one slot for each delayed accept flag.
+
+Predistorter
+------------
+
+Let x[n] be the n-th sample released by the output buffer since the last restart, with x[n] = 0 for n < 0.
+For each sample the table index is idx(x) = min(xr^2 + xi^2, 2^22 - 1) >> 15, so that |x| = 2047 reaches
+index 127. The output is
+
+    acc = sum over m = 0 .. MEM_TAPS-1 of x[n-m] * G_m,s(n)[idx(x[n-m])]
+
+    out[n] = sat12(rnd(acc, 12))
+
+where G_m,s is gain table m of set s, and s(n) is the set of the block that sample n belongs to, so every
+tap of an output uses one set. Gain RAM m holds entry e of set 0 in bits 31:0 of word e and of set 1 in bits
+63:32, real part in the low 14 bits of each half and imaginary part in bits 29:16 of each half. A table write
+masks the other half, so the active set is never disturbed. Unity gain is G_0 = 4096 and the other taps 0.
+
+Training engine
+---------------
+
+The engine captures y[0..255], the first 256 output samples after the latching boundary's delayed edge, and
+fb[0..255], the first 256 feedback samples from ``FB_DELAY`` cycles later (``doc/interface.rst``, Swap and
+capture arm). Then:
+
+1. Lag search. For l = -16 to 16, R(l) = sum over n = 16 .. 239 of y[n] * conj(fb[n + l]), each part
+   accumulated to 32 bits with saturation. The metric is M(l) = (Re R(l) >> 16)^2 + (Im R(l) >> 16)^2 with
+   arithmetic shifts. The lag is the l with the largest M, the smallest such l on a tie, and is stored in
+   ``LAG``.
+2. Basis. With z[j] = fb[j + lag], let e(z) = min(rnd(zr^2 + zi^2, 11), 4095),
+   phi_0(z) = z, phi_1(z) = sat12(rnd(z * e(z), 11)) and phi_2(z) = sat12(rnd(phi_1(z) * e(z), 11)).
+   Basis function q = k * MEM_TAPS + m (order k = 0 to 2, tap m) at sample n is phi_k(z[n - m]).
+3. Sums, over n = 16 + MEM_TAPS - 1 .. 239, so that no tap reaches outside the capture at a lag of -16:
+   A(i, j) = sum of conj(phi_i[n]) * phi_j[n] for i <= j, and b(i) = sum of conj(phi_i[n]) * y[n], each part
+   accumulated to 32 bits with saturation. Result word r holds A in row order (i = 0, j = 0 .. Q - 1, then
+   i = 1, j = 1 .. Q - 1, and so on, Q = 3 * MEM_TAPS), followed by b(0) to b(Q - 1). With three taps that
+   is 45 + 9 = 54 words, each with the real part in bits 31:0 and the imaginary part in bits 63:32.
+
+The control processor solves A c = b for the postdistorter and copies it to the gain tables. One complex
+multiply-accumulate works from the capture RAM and read-modify-writes the result RAM, so a run takes about
+25,000 cycles. The engine is clocked through ``dpd_clock_gate``, enabled while it is armed, busy or serving a
+chain read, and by ``scan_en``.
+
+Memories
+--------
+
+============  =====================  ======================================  ===================  ==================
+RAM           macro                  contents                                read port            write port
+============  =====================  ======================================  ===================  ==================
+framer        ``fakeregfile_64x64``  4 blocks x 32 slots, two samples a word  framer (transform)   framer (samples)
+coefficient   ``fakeregfile_64x64``  32 bins x 2 sets                         equalizer            configuration
+output        ``fakeregfile_64x64``  4 blocks x 32 slots, two samples a word  output buffer        output buffer
+gain, per tap ``fakeregfile_128x64`` 128 entries, both sets in one word      predistorter         configuration
+capture       ``fakeram_256x64``     256 output and 256 feedback samples      training, reads      training
+result        ``fakeram7_128x64``    up to 90 training sums                   training, reads      training
+============  =====================  ======================================  ===================  ==================
+
+The two-port register files take ``core_clk`` on both ports. The datapath owns the read ports of the
+coefficient and gain RAMs in every block, so the chain never reads them. Our simulation models (``tb/models``)
+return the old word when a read and a masked write meet on one entry. The macros have a typical Liberty only,
+so every timing figure that rests on them is an estimate with a 10% derate.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``core_clk``: 1.0 GHz in mode ``func`` and 100 MHz in mode ``shift``. There are no other
+clocks, dividers or crossings. The only gated branch is the training engine's.
+
+``rst_n`` is synchronous. It is registered at the north edge and spread by a register tree of depth 3, and
+only control state is reset. The reset reaches no output through logic, because the 500 ps outside on the
+north and 650 ps on the south leave no room for a port-to-port path. The cycle-by-cycle behaviour is in
+``doc/interface.rst``.
+
+Full scan has eight chains balanced to within one flop, stitched by placement, with ``scan_in[7:0]`` and
+``scan_out[7:0]`` on the north edge. The RTL declares the scan ports and ties ``scan_out`` low until the flow
+stitches the chains. ``scan_en`` drives the clock gate's test enable.
+
+Floorplan
+---------
+
+The outline is sized at 53% utilization of cells and macros over the core, with the core 1.5 times as tall as
+wide. We size it from the routed area, not the synthesized one, since scan, hold buffers, the clock tree and
+repair add about a quarter to the synthesized cell area. The first full pass measures it, and the outline is
+fixed at RTL freeze.
+
+The macros stand in two columns flush with the west and east core edges, pins facing the centre (the west
+column mirrored). The columns follow the data flow from north to south: framer and coefficient RAM at the top
+of the west column, the output RAM at the top of the east column, gain tables 0 (west) and 1 and 2 (east) in
+the middle, and the capture (west) and result (east) RAMs at the bottom, near the DAC and feedback registers.
+With three taps the west column holds 28.0 + 28.0 + 33.6 + 42.0 = 131.6 um of macros and the east column
+28.0 + 33.6 + 33.6 + 21.6 = 116.8 um. A fourth gain table goes to the top of the east column (150.4 um). A
+band about 10 um tall at mid height stays free of macros on both sides, so the chain pins (west and east, at
+the same heights) reach the configuration logic directly. The DAC and feedback registers sit against the
+south edge, since the south budget leaves 350 ps inside the macro.
+
+The clock enters at the north centre and runs down a central trunk, so it reaches the flops on both sides of
+the data path and the inner edges of both macro columns within the 350 ps insertion limit.
+
+North and south pins are on M5, west and east pins on M4, and each east pin has the offset, layer and width of
+its west twin. Signals use M1 to M7. M8 and M9 belong to the chip grid.
+
+Power grid
+----------
+
+M1 and M2 follow the rows, M5 and M6 carry the straps, and M7 straps are the block's supply pins. Sign-off
+feeds each rail where the chip's M8 straps cross our M7 straps, and the static drop must stay under 2% per
+rail with each SRAM taken as 1.5 mW.
+
+Sizing
+------
+
+The cell count is taken at the first synthesis with ``MEM_TAPS`` = 3, and ``MEM_TAPS`` is then set within 2
+to 4 to come nearest 52,000 placed cells.
