@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work from the requirements and the plan alone. Each finding below
+came with a concrete failing case. The plan was corrected for every serious finding, and each row names the
+bench run (``+test=NAME`` of ``tb/dpd_tb.sv``) or flow run that covers it. A second review of the plan, also
+done by reading only, added the cases S1 to S5, which the specification now settles.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Framer, coefficient, two gain and capture macros stacked in the west column measured 165.2 um plus the
+       chain band, in a core 161 um tall.
+     - serious
+     - Columns assigned from the LEF heights: west 131.6 um, east 116.8 um with three taps, a fourth gain
+       table on top of the east column (150.4 um); the outline is sized from the routed area.
+     - Floorplan stage with its column-height check, the flow's floorplan check in CI and the flow to global
+       placement (fails on an illegal macro).
+   * - R2
+     - Output slots tied to the strobe gave a latency of 169 cycles for front-loaded samples and 161 for
+       end-loaded ones, so the spread was 8 and instances with other valid phases differed.
+     - serious
+     - Each accepted sample's flag is delayed by exactly L to form ``dac_valid``, and the output buffer
+       releases the next slot on each flag.
+     - ``patterns`` (front-loaded, end-loaded, 3-in-4, shifted phase), every run's latency check, goals
+       ``bench_max_latency_cycles`` and ``latency_spread_cycles``.
+   * - R3
+     - A swap at the strobe switched the equalizer in mid-block and the gain tables on another block, so
+       blocks were processed with mixed sets.
+     - serious
+     - The block that starts at the latching boundary carries the new set bit, and each unit switches when
+       that block reaches it. Done is reported after the gain tables switch, writes during a pending swap
+       are dropped, and a swap names the set to make active.
+     - ``swap``: two sets a factor of 2 apart, swaps latched on either side of the ``e + 4 - k`` limit,
+       bit-exact against the model block by block.
+   * - R4
+     - An inverse transform with the forward's exchange order (7, 3, 1, 15) paired the wrong bins when fed
+       the forward's output order.
+     - serious
+     - The inverse uses the exchanges 15, 1, 3, 7 with conjugate twiddles and returns samples in the
+       forward's input order.
+     - ``model/test_model.py`` (both transforms against numpy.fft), ``roundtrip``.
+   * - R5
+     - With the input shifted left by two, a bin-centred tone saturated the forward transform above
+       -18 dBFS and -12 dBFS rms traffic clipped in-band bins.
+     - serious
+     - Input shifted left by one, output rounded by one bit; the headroom is stated in the plan.
+     - ``model/test_model.py`` (tone and traffic headroom), ``roundtrip`` (tone at the limit and above).
+   * - R6
+     - An index from bits 23 to 17 of the 24-bit \|x\|^2 reached only 0 to 31 inside the full-scale
+       circle.
+     - serious
+     - \|x\|^2 saturated to 22 bits and the index taken from bits 21 to 15.
+     - ``index`` (every index 0 to 127 read, corners (-2048, -2048) and (2047, 2047)).
+   * - R7
+     - A reset released between strobes started a block off the shared schedule, and the first block read
+       its overlap from unwritten RAM.
+     - serious
+     - After reset the timebase idles until the first strobe, which aligns it without error; the first
+       block's overlap reads as zero.
+     - ``reset`` (releases at phases 1, 16 and 31, accesses in the first accepted cycle), gatesim from
+       random and all-ones starts, the four-state Icarus run.
+   * - R8
+     - A reset spread by a register tree left outputs running for d cycles, and gating the outputs straight
+       from ``rst_n`` needed 1,180 ps in a 1,000 ps cycle.
+     - serious
+     - ``rst_n`` drives no port-to-port path; inputs stop being accepted and outputs go low d = 3 cycles
+       after each edge of ``rst_n``, stated cycle by cycle in the interface.
+     - ``reset`` (outputs and a configuration write checked through the window), func timing with no path
+       from ``rst_n`` to an output.
+   * - R9
+     - With 400 ps outside on both chain directions, each instance could use 570 ps inside, so an abutted
+       hop could need 1,140 ps while both instances passed alone.
+     - serious
+     - The SDC sets 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, keeping each side within 370 ps.
+     - Flat timing of two abutted instances at SS setup and FF hold (first full pass).
+   * - R10
+     - A read whose gap before the response slots was sent with ``valid`` low met the cut-short rule and was
+       dropped everywhere.
+     - minor
+     - Pad words and slots are valid words counted in the length; four pad words cover the RAM read and the
+       clock gate.
+     - ``chain`` (reads with the addressed ID ahead, equal and behind, drop counter), ``train_early`` and
+       ``train_late`` (RAM reads).
+   * - R11
+     - At a lag of -16 the basis taps 1 and 2 read z[-1] and z[-2], wrapping to samples 254 and 255.
+     - minor
+     - The accumulation starts at n = 16 + ``MEM_TAPS`` - 1.
+     - ``train_early`` (lag -16) and ``train_late`` (lag +16) with marked end samples.
+   * - R12
+     - The platform's register-file simulation models are single-port while the LEF and Liberty are
+       two-port.
+     - minor
+     - Own two-port models with a write mask, defining a read that meets a masked write.
+     - ``signoff run --only gatesim`` on the synthesized netlist.
+   * - R13
+     - The ``dac_*`` load of 10 fF was given only in mode func.
+     - minor
+     - The limits give ``dac_*`` 10 fF in every mode.
+     - ``signoff validate`` on the limits, sdc check in both modes.
+   * - R14
+     - An outline sized from the synthesized area would route at 61 to 68% utilization.
+     - minor
+     - The outline is sized from the routed area of the first full pass and fixed at RTL freeze.
+     - Utilization figure of the placement stage, and of the routed database in the first full pass.
+   * - R15
+     - The limits set 104,000 cells, twice the planned 52,000, and carry no goal on insertion delay or
+       skew.
+     - not a fault
+     - The cell ceiling allows for synthesis settings; insertion and skew are measured by our own script
+       over all registers and macro clock pins.
+     - Cell count in the run table at each synthesis, own insertion and skew script on the routed database.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - A swap sent before traffic starts never completed, because the gain tables switched only at a
+       block's first sample, and later writes were dropped as pending.
+     - serious
+     - The delay line carries the block boundary and its set bit, and the gain tables switch and done is
+       reported at the delayed boundary whether or not the block holds samples.
+     - ``startup``.
+   * - S2
+     - A block of 23 samples followed by one of 24 shifted all later output by one sample, because the
+       output buffer released the next sample on each flag across blocks.
+     - serious
+     - The output buffer resets its read pointer to slot 0 at each delayed boundary and discards the old
+       block's unreleased slots.
+     - ``errors`` (short block then full block, bit-exact).
+   * - S3
+     - The fate of blocks in flight at a realigning strobe was undefined, and corrupted samples could leave
+       with ``dac_valid`` high.
+     - serious
+     - A realignment discards every flag in flight and restarts the datapath with zero history, keeping the
+       tables and completing a pending swap.
+     - ``errors`` (strobes 20 cycles apart mid-traffic).
+   * - S4
+     - A training RAM read that overlapped the start or end of an engine run returned unmarked bad data.
+     - serious
+     - The engine is busy from the arm packet until its results are written, and busy is decided once at
+       each read's header for the whole packet.
+     - ``train_early`` and ``train_late`` (read while busy, arm while busy).
+   * - S5
+     - The first outputs after a reset used the predistorter's delayed samples from before it.
+     - serious
+     - The predistorter starts with zero history after every restart, by a valid bit on each delayed
+       sample.
+     - ``reset`` (non-zero second and third taps).
