@@ -62,14 +62,15 @@ at any other phase is a realignment:
 
 - its edge becomes a block boundary and the count restarts from it,
 - the strobe error bit is set,
-- every sample accepted before the realignment whose output has not yet been driven is discarded, so no
-  output follows from it,
+- every output of a sample accepted before the realignment that the DAC would sample at edge R + 3 or later
+  is discarded, where R is the realignment's edge (outputs sampled at R + 1 and R + 2 still leave),
 - the datapath restarts with zero history, exactly as after reset (the first block reads its eight overlap
   samples as zero and the predistorter's delayed samples are zero),
 - the tables are not touched. A swap that is latched and not yet done completes at once, and a swap still
   waiting for its boundary is latched at the realignment if the realignment may latch it (see Swap and capture
   arm). The block that starts at the realignment and every later block use the latest latched set, and the
-  status shows such a swap done after the realignment's edge.
+  status shows such a swap done after the realignment's edge. A table write or swap whose last word is sampled
+at the realignment's edge is still dropped as pending.
 
 Samples
 -------
@@ -147,8 +148,11 @@ not active.
 An addressed packet is applied when its last word is sampled. It is dropped instead, and the drop counter
 advances, when it is cut short (a word with ``sop`` high or a cycle with ``valid`` low arrives before its last
 word), when its length does not match its opcode, or when a table write names a table or index that does not
-exist. Valid words outside any packet are counted as dropped by every instance. A packet that is not addressed
-to an instance has no effect there.
+exist. A read with a length below 6 is dropped and counted, and no instance answers it. Each valid word
+outside any packet counts as one dropped packet in every instance. A packet that is not addressed to an
+instance has no effect there. Packets with opcode 0, 6 or 7 are framed by their length like the others and
+are never counted as dropped. A table write that names a table or index that does not exist counts as a
+dropped packet, also while a swap is pending.
 
 Swap and capture arm
 ^^^^^^^^^^^^^^^^^^^^
@@ -172,7 +176,7 @@ results are written. An arm whose last word is sampled while the engine is busy 
 arm-dropped error bit. If the arm is latched at boundary B, the engine captures the first 256 output samples
 sampled by the DAC at edge B + L or later, and the first 256 feedback samples sampled at edge
 B + L + ``FB_DELAY`` or later. It then finds the lag and accumulates the sums (see the plan), which takes at
-most 40,000 cycles after both captures are complete. The results-valid status bit is cleared by the arm and
+most 40,000 cycles after both captures are complete. ``FB_DELAY`` is taken at the latching boundary. The results-valid status bit is cleared by the arm and
 set when the results are written.
 
 Register write
@@ -199,7 +203,8 @@ cut short stops filling at the cut and is counted as dropped.
 
 The capture and result RAMs cannot be read while the training engine is busy. If the engine is busy at the
 edge at which the read's header is sampled, the whole read returns zero in every slot that falls in those RAMs
-and bit 15 of the address word is set on its way out. Otherwise bit 15 passes unchanged. The register slots
+and bit 15 of the address word is set on its way out, whatever addresses the slots cover. Otherwise bit 15
+passes unchanged. The register slots
 are always answered.
 
 Read address map (16-bit words):
@@ -226,7 +231,7 @@ other          read as 0
 
 A register slot returns the value that the register holds in the cycle in which the slot is sampled, that is,
 its value after the previous edge. The contents of the capture and result RAMs are undefined until the first
-training run after power-up has written them.
+training run after power-up has written them, and result words past the last sum stay undefined.
 
 ``STATUS``:
 
@@ -240,7 +245,8 @@ bit   name              meaning
 4     ``aligned``       the timebase runs
 ====  ================  =====================================================
 
-``ERROR`` (sticky, cleared by ``ERROR_CLEAR`` and by reset):
+``ERROR`` (sticky, cleared by ``ERROR_CLEAR`` and by reset). Each bit is set, and ``DROP_COUNT`` advances,
+within 64 cycles of its cause (for ``short_block``, of the block's last edge):
 
 ====  ================  =======================================================================
 bit   name              set by

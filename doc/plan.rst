@@ -132,8 +132,9 @@ of stage s always arrives in consecutive cycles. The inverse swaps t0 with t4, t
 from the forward output order. The model checks both against numpy.fft.
 
 Headroom. A complex tone centred on a bin with amplitude A (in port units) gives a forward output of
-32 * 2A / 4 = 16A, so it saturates the forward transform above A = 512, about -12 dBFS. Traffic at -12 dBFS rms
-peaks well inside the 14-bit range. The model's headroom test records both figures.
+32 * 2A / 4 = 16A. A tone of amplitude 511 or less never saturates the forward transform, and one of 512
+saturates when its bin lies on an axis, so the limit is about -12 dBFS. Complex Gaussian traffic at -12 dBFS
+rms peaked at 5,241 of 8,191 over 20,000 frames in the model's headroom test.
 
 Equalizer
 ---------
