@@ -176,7 +176,7 @@ results are written. An arm whose last word is sampled while the engine is busy 
 arm-dropped error bit. If the arm is latched at boundary B, the engine captures the first 256 output samples
 sampled by the DAC at edge B + L or later, and the first 256 feedback samples sampled at edge
 B + L + ``FB_DELAY`` or later. It then finds the lag and accumulates the sums (see the plan), which takes at
-most 40,000 cycles after both captures are complete. ``FB_DELAY`` is taken at the latching boundary. The results-valid status bit is cleared by the arm and
+most 32,000 cycles after both captures are complete. ``FB_DELAY`` is taken at the latching boundary. The results-valid status bit is cleared by the arm and
 set when the results are written.
 
 Register write
@@ -231,7 +231,7 @@ other          read as 0
 
 A register slot returns the value that the register holds in the cycle in which the slot is sampled, that is,
 its value after the previous edge. The contents of the capture and result RAMs are undefined until the first
-training run after power-up has written them, and result words past the last sum stay undefined.
+training run after power-up has written them. Result words past the last sum read as 0.
 
 ``STATUS``:
 
