@@ -92,11 +92,12 @@ module dpd_train #(
     if (reset) begin
       clock_enable <= 1'b0;
     end else begin
-      clock_enable <= train_busy | read_active;
+      clock_enable <= train_arm | train_busy | read_active;
     end
   end
 
-  // The reset opens the gate so that the engine's own state is reset even by a one-cycle reset
+  // The arm opens the gate a cycle early, so that a latch in the block right after the arm is seen.
+  // The reset opens it so that the engine's own state is reset even by a one-cycle reset.
   assign gate_enable = clock_enable | reset;
 
   dpd_clock_gate u_clock_gate (
