@@ -53,21 +53,25 @@ L must cover the worst arrival pattern. The output buffer receives the inverse t
 transform's input order, and natural index 8 + j of the frame leaves the inverse transform t(8 + j) cycles
 after index 0, where t is the order given under Transforms. For front-loaded samples, slot j arrives j cycles
 after the boundary, so the output buffer must wait max over j of t(8 + j) - j = 23 cycles (slots 1, 3, 5
-and 7). The budget below meets L; the RTL keeps its own stage latencies in its comments, and the bench checks
-every sample's latency against L.
+and 7). The RTL's stage latencies, counted from the boundary B for the frame and from the sample's own edge
+e for the release, are:
 
-===================================================================  ======
-stage                                                                cycles
-===================================================================  ======
-input register, ring write, wait for the last sample of the block    34
-framer read and reorder                                              3
-forward transform (exchange buffers 7 + 3 + 1 + 15 = 26, five PEs)    40
-equalizer (RAM read, multiply, round)                                6
-inverse transform                                                    40
-output buffer (RAM write, wait for natural order, read)              up to 34
-predistorter and output register                                     12
-L                                                                    169
-===================================================================  ======
+=====================================================================  ======
+stage                                                                  cycles
+=====================================================================  ======
+input register, accept, framer RAM write, wait to the frame read       34
+framer RAM read                                                        1
+forward transform (processing elements 4 + 4 + 4 + 2 + 2, exchanges    42
+7 + 3 + 1 + 15 and their registers)
+equalizer (RAM read, multiply, round)                                  3
+inverse transform                                                      42
+output buffer (RAM write, wait for natural order, release, read)       35
+predistorter and DAC register                                          12
+L                                                                      169
+=====================================================================  ======
+
+In the worst case the output RAM word is written 7 cycles before it is read. The bench checks every sample's
+latency against L.
 
 The limit is 200 cycles. The framer RAM and the output RAM each hold four blocks, so a datapath that is
 faster than the budget only makes samples wait longer in the output RAM.
@@ -106,6 +110,10 @@ Commutator FFT, Section IV. Each of the five stages has a processing element wit
 rotator (Section IV-A, Table I), and the stages are joined by elementary bit exchanges of serial data
 (Section IV-B, Fig. 5) with buffer lengths 7, 3, 1 and 15 in the forward transform and 15, 1, 3 and 7 in the
 inverse.
+
+Between the framer and the output buffer the imaginary part of each sample travels one cycle behind its real
+part. The half butterfly so takes the real parts of a pair in the cycle of its second sample and the imaginary
+parts in the next, as in Table I, and a stage with a rotator takes 4 cycles and a trivial stage 2.
 
 Arithmetic. We describe the transform on an array x[0..31] held in position order. Stage s (1 to 5) pairs
 positions p and p + h, h = 2^(5-s), for every p with bit (5 - s) clear, and uses the twiddle index
@@ -239,10 +247,11 @@ fixed at RTL freeze.
 
 The macros stand in two columns flush with the west and east core edges, pins facing the centre (the west
 column mirrored). The columns follow the data flow from north to south: framer and coefficient RAM at the top
-of the west column, the output RAM at the top of the east column, gain tables 0 (west) and 1 and 2 (east) in
+of the west column, the output RAM at the top of the east column, gain tables 0 (west) and 1 (east) in
 the middle, and the capture (west) and result (east) RAMs at the bottom, near the DAC and feedback registers.
-With three taps the west column holds 28.0 + 28.0 + 33.6 + 42.0 = 131.6 um of macros and the east column
-28.0 + 33.6 + 33.6 + 21.6 = 116.8 um. A fourth gain table goes to the top of the east column (150.4 um). A
+With two taps (see Sizing) the west column holds 28.0 + 28.0 + 33.6 + 42.0 = 131.6 um of macros (framer,
+coefficient, gain 0, capture) and the east column 28.0 + 33.6 + 21.6 = 83.2 um (output, gain 1, result). A
+third and a fourth gain table would go into the east column (116.8 and 150.4 um). A
 band about 10 um tall at mid height stays free of macros on both sides, so the chain pins (west and east, at
 the same heights) reach the configuration logic directly. The DAC and feedback registers sit against the
 south edge, since the south budget leaves 350 ps inside the macro.
@@ -263,5 +272,8 @@ rail with each SRAM taken as 1.5 mW.
 Sizing
 ------
 
-The cell count is taken at the first synthesis with ``MEM_TAPS`` = 3, and ``MEM_TAPS`` is then set within 2
-to 4 to come nearest 52,000 placed cells.
+The first synthesis, with ``MEM_TAPS`` = 3, gave 71,378 cells and 8,511 um2 of cells, and placement with scan
+and repair gave 70,375 placed cells and 9,060 um2 (flow run ``real1`` of the placement stage). Each tap costs
+about 9,500 cells in the predistorter and one gain-table macro, so two taps give an estimate of about 61,000
+placed cells and four about 80,000. Two taps come nearest 52,000, so ``MEM_TAPS`` = 2 and the macro has seven
+macros. The training basis then has six functions, 21 + 6 = 27 sums.

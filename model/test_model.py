@@ -305,8 +305,8 @@ def test_training_sums(true_lag):
 # CYCLE-LEVEL PORT MODEL
 
 def loaded_case(inst_id=0, name="model"):
-    case = gen.Case(name, inst_id, 4000, 3, 11)
-    start = gen.prologue(case, gen.unit_coefficients(), gen.unity_gains(3))
+    case = gen.Case(name, inst_id, 4000, 2, 11)
+    start = gen.prologue(case, gen.unit_coefficients(), gen.unity_gains(2))
     return case, start
 
 
@@ -326,17 +326,17 @@ def test_latency_for_every_pattern():
 
 
 def test_predistorter_history_spans_blocks():
-    case = gen.Case("model", 0, 4000, 3, 12)
-    start = gen.prologue(case, gen.fir_coefficients([1.0, 0.1j]), gen.memory_gains(3, 1.0, (4.0, 4.0)))
+    case = gen.Case("model", 0, 4000, 2, 12)
+    start = gen.prologue(case, gen.fir_coefficients([1.0, 0.1j]), gen.memory_gains(2, 1.0, (4.0, 4.0)))
     case.block_traffic(start, 6, [gen.FRONT, gen.END, list(range(23))])
     result = simulate(case.stim)
     assert not result.problems
     x_real = np.array([xr for _, xr, _ in result.pd_inputs])
     x_imag = np.array([xi for _, _, xi in result.pd_inputs])
-    gains = gen.memory_gains(3, 1.0, (4.0, 4.0))
+    gains = gen.memory_gains(2, 1.0, (4.0, 4.0))
     rows = len(x_real)
-    out_real, out_imag = arith.predistort(x_real, x_imag, [np.repeat(gains[m, 0][None, :], rows, axis=0) for m in range(3)],
-                                          [np.repeat(gains[m, 1][None, :], rows, axis=0) for m in range(3)])
+    out_real, out_imag = arith.predistort(x_real, x_imag, [np.repeat(gains[m, 0][None, :], rows, axis=0) for m in range(2)],
+                                          [np.repeat(gains[m, 1][None, :], rows, axis=0) for m in range(2)])
     assert [(real, imag) for _, _, real, imag in result.dac] == list(zip(out_real.tolist(), out_imag.tolist()))
 
 
