@@ -311,10 +311,42 @@ def run_roundtrip(mem_taps):
             block = base + 32 * (6 * t + b)
             case.samples(block, THREE_IN_FOUR, value)
             segments.append((block, t))
+
+    # loud bin-centred traffic through tables of gain near 2, loaded into set 0 once it is the shadow
+    case.cursor = start + LATENCY + 1
+    case.load(fir_coefficients([1.2, 0.6 - 0.3j]), memory_gains(mem_taps, 1.9))
+    _, loud = case.swap(0)
+    assert loud >= base + 32 * 6 * len(tones)
+    loud_blocks = []
+    m = np.arange(24)
+    tones_at = [((2047, 4, 0.0),), ((2047, 3, np.pi / 4),), ((1100, 5, 0.3), (1100, -11, 2.0)), ((2047, -8, np.pi),)]
+    for parts in tones_at:
+        for b in range(3):
+            value = sum(amplitude * np.exp(1j * (2 * np.pi * k * (m + 24 * b) / 32 + phase))
+                        for amplitude, k, phase in parts)
+            loud_blocks.append(np.clip(arith.round_half_away(value.real), -2048, 2047)
+                               + 1j * np.clip(arith.round_half_away(value.imag), -2048, 2047))
+
+    # opposite corners four samples apart overflow the rotator of forward stage 3
+    comb = np.where(m % 8 == 1, 2047 + 2047j, 0) + np.where(m % 8 == 5, -2047 - 2047j, 0)
+    loud_blocks += [comb] * 3
+    for b in range(4):
+        signs = rng.integers(0, 2, size=(2, 24))
+        loud_blocks.append(np.where(signs[0], 2047, -2048) + 1j * np.where(signs[1], 2047, -2048))
+    for b, values in enumerate(loud_blocks):
+        case.samples(loud + 32 * b, FRONT, values)
+
     result = checked(case, mem_taps)
     case.finish(last_event(result))
     result = checked(case, mem_taps)
 
+    loud_stats = {}
+    for block in result.blocks:
+        if block["start"] >= loud and "stats" in block:
+            for key, count in block["stats"].items():
+                loud_stats[key] = loud_stats.get(key, 0) + count
+    assert all(loud_stats.get(key, 0) > 0 for key in ("forward", "equalizer", "inverse", "output", "predistorter")), \
+        loud_stats
     by_start = {block["start"]: block for block in result.blocks}
     sent = {edge: complex(case.stim.smp_i[edge], case.stim.smp_q[edge]) for edge in np.flatnonzero(case.stim.smp_valid)}
     worst = 0
@@ -330,7 +362,8 @@ def run_roundtrip(mem_taps):
         saturated[t] = saturated.get(t, 0) + by_start[block_start]["stats"].get("forward", 0)
     assert saturated[0] == 0 and saturated[1] == 0 and saturated[2] > 0 and saturated[3] > 0, saturated
     case.notes.append(f"random blocks return the input within {worst} LSB; forward saturations per tone "
-                      f"(512 at pi/8, 511, 512, 640 on an axis): {[saturated[t] for t in range(4)]}")
+                      f"(512 at pi/8, 511, 512, 640 on an axis): {[saturated[t] for t in range(4)]}; "
+                      f"loud traffic saturates {loud_stats}")
     return case, result
 
 
@@ -542,13 +575,14 @@ def feedback_for_lag(case, result, boundary, delay, lag, marks):
     return shift
 
 
-def run_training(name, inst_id, lag, delay, mem_taps, seed):
-    case = Case(name, inst_id, 48000, mem_taps, seed)
+def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
+    capacity = 48000 if second is None else 84000
+    case = Case(name, inst_id, capacity, mem_taps, seed)
     coef = fir_coefficients([1.0, 0.12 - 0.08j, -0.05 + 0.03j, 0.02j])
     start = prologue(case, coef, memory_gains(mem_taps))
     stim = case.stim
     me = case.inst
-    stim.strobes(STROBE_FIRST, 48000)
+    stim.strobes(STROBE_FIRST, capacity)
     case.block_traffic(start, 20, [THREE_IN_FOUR])
     if delay:
         case.send(pk.register_write(pk.FB_DELAY, delay, me), at=start + 8)
@@ -557,7 +591,7 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed):
     busy_read = case.read(0x400, 8, at=boundary + 20, fill=0x7777)
     case.read(pk.STATUS, 1)
     case.send(pk.arm(me), at=boundary + 60)
-    marks = {0: (2047, -2048), 1: (-1700, 1900), 254: (1800, 1750), 255: (-2048, -1024)}
+    marks = {0: (2047, -2048), 1: (-1700, 1900), 100: (-2048, -2048), 254: (1800, 1750), 255: (-2048, -1024)}
     first = checked(case, mem_taps, allow=("still capturing",))
     shift = feedback_for_lag(case, first, boundary, delay, lag, marks)
     result = checked(case, mem_taps)
@@ -573,14 +607,19 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed):
     case.read(pk.CAPTURE_FEEDBACK + 2 * 248, 16)
     words = len(training["words"])
     case.read(pk.RESULT, 4 * words)
+    past_end = case.read(pk.RESULT + 4 * words - 2, 8)
     case.send(pk.register_write(pk.ERROR_CLEAR, 0x3F, me))
     case.read(pk.ERROR, 1)
+    if second is not None:
+        result = checked(case, mem_taps)
+        second_note = second_training(case, result, second, mem_taps)
     result = checked(case, mem_taps)
     case.finish(last_event(result))
     result = checked(case, mem_taps)
 
     training = result.trainings[0]
-    assert len(result.trainings) == 1 and training["lag"] == lag, training["lag"]
+    assert len(result.trainings) == (1 if second is None else 2) and training["lag"] == lag, training["lag"]
+    assert read_values(result, past_end, 8)[2:] == [0] * 6
     assert read_values(result, busy_read, 8) == [0] * 8
     words_out = {edge: data for edge, sop, data in result.cfg}
     assert words_out[busy_read + 2] & 0x8000
@@ -596,7 +635,91 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed):
     assert wrapped != training["words"][-3 * mem_taps:]
     case.notes.append(f"lag {lag}, FB_DELAY {delay}, feedback {shift} cycles after the DAC, captures complete at "
                       f"{complete}, {words} result words")
+    if second is not None:
+        second_check(case, result, second_note)
     return case, result
+
+
+def second_training(case, result, second, mem_taps):
+    """A second arm once the first run is done, with FB_DELAY changed, quiet two-path feedback and an odd lag."""
+    lag, echo_lag, delay = second
+    me = case.inst
+    case.send(pk.register_write(pk.FB_DELAY, delay, me), at=case.cursor + 4)
+    boundary = boundary_at_or_after(case.cursor + 40)
+    case.block_traffic(boundary - 64, 14, [THREE_IN_FOUR])
+    case.send(pk.arm(me), at=boundary - 4 + me)
+    armed = case.read(pk.STATUS, 1)
+    first = checked(case, mem_taps, allow=("still capturing",))
+    scale, ratio = two_path_feedback(case, first, boundary, delay, lag, echo_lag)
+    result = checked(case, mem_taps)
+    training = result.trainings[1]
+    after = training["complete"] + TRAIN_BOUND + 1
+    status = case.read(pk.STATUS, 5, at=after)
+    case.read(pk.CAPTURE_FEEDBACK + 2 * 32, 16)
+    case.read(pk.CAPTURE_FEEDBACK + 2 * 136, 8)
+    words = len(training["words"])
+    case.read(pk.RESULT, 4 * words + 8)
+    return dict(lag=lag, echo_lag=echo_lag, delay=delay, armed=armed, status=status, scale=scale, ratio=ratio)
+
+
+def second_check(case, result, note):
+    training = result.trainings[1]
+    lag = note["lag"]
+    assert training["lag"] == lag and training["delay"] == note["delay"], (training["lag"], training["delay"])
+    assert read_values(result, note["armed"], 1)[0] == 0x15, read_values(result, note["armed"], 1)
+    status = read_values(result, note["status"], 5)
+    assert status[0] == 0x19 and status[3] == lag & 0xFFFF, status
+    y = np.array(training["y"])
+    fb = np.array(training["fb"])
+    found, metrics = arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])
+    assert found == lag and misread_lag(metrics, 13) == misread_lag(metrics, 13, True) == note["echo_lag"]
+    case.notes.append(f"second run: lag {lag}, FB_DELAY {note['delay']}, feedback {note['scale']:.3f} and "
+                      f"{note['scale'] * note['ratio']:.3f} of the output, best metric {max(metrics)}, "
+                      f"{misread_lag(metrics, 13)} if bit 13 of the stored best were misread")
+
+
+def misread_lag(metrics, bit, alternate=False):
+    """Lag search whose compare sees one bit of the stored best metric inverted, at every compare or, with
+    alternate, only at compares an odd number of lags after the store."""
+    best = metrics[0]
+    found = 0
+    for index, metric in enumerate(metrics):
+        inverted = not alternate or (index - found) % 2 == 1
+        if index and metric > (best ^ (1 << bit) if inverted else best):
+            best = metric
+            found = index
+    return found - arith.LAG_RANGE
+
+
+def two_path_feedback(case, result, boundary, delay, lag, echo_lag, ratio=0.9):
+    """Drives feedback made of two attenuated copies of the output capture, at lag and at echo_lag with ratio
+    times the amplitude. The scale is the smallest that puts the lag metric above 2^13, where a compare that
+    misreads bit 13 of the stored best would pick the echo."""
+    outputs = [(edge, real, imag) for edge, _, real, imag in result.dac if edge >= boundary + LATENCY]
+    y = np.array([complex(real, imag) for _, real, imag in outputs[:arith.TRAIN_CAPTURE]])
+    assert len(y) == arith.TRAIN_CAPTURE
+    count = arith.TRAIN_CAPTURE + 16
+    index = np.arange(count)
+
+    def copy_at(offset):
+        source = index - offset
+        inside = (source >= 0) & (source < len(y))
+        out = np.zeros(count, dtype=complex)
+        out[inside] = y[source[inside]]
+        return out
+
+    for scale in np.arange(0.04, 0.30, 0.005):
+        value = scale * copy_at(lag) + scale * ratio * copy_at(echo_lag)
+        real = arith.round_half_away(value.real).astype(np.int64)
+        imag = arith.round_half_away(value.imag).astype(np.int64)
+        found, metrics = arith.lag_search(y.real.astype(np.int64), y.imag.astype(np.int64),
+                                          real[:arith.TRAIN_CAPTURE], imag[:arith.TRAIN_CAPTURE])
+        if found == lag and misread_lag(metrics, 13) == misread_lag(metrics, 13, True) == echo_lag:
+            first_edge = boundary + LATENCY + delay
+            for j in range(count):
+                case.stim.feedback(first_edge + j, real[j], imag[j])
+            return float(scale), ratio
+    raise SystemExit(f"{case.name}: no feedback scale separates the lag search from a misread bit 13")
 
 
 def replace_marks(fb, marks):
@@ -624,7 +747,7 @@ def wrapped_window_sums(y, fb, lag, mem_taps):
 
 
 def run_train_early(mem_taps):
-    return run_training("train_early", 0, -16, 64, mem_taps, 808)
+    return run_training("train_early", 0, -16, 64, mem_taps, 808, second=(-7, 6, 255))
 
 
 def run_train_late(mem_taps):
@@ -670,6 +793,8 @@ def run_errors(mem_taps):
     case.samples(b, [p for p in THREE_IN_FOUR_SHIFTED if p < 20], gaussian(rng, 15))
     stim.strobes(STROBE_FIRST, b + 1, skip=skipped)
     b = realign
+    # the slot sampled at the realignment's edge + 1 already shows the swap done
+    case.read(pk.STATUS, 1, at=realign - 5)
     case.read(pk.STATUS, 1, at=realign + 3)
     for _ in range(8):
         case.samples(b, FRONT, gaussian(rng, 24)); b += 32
@@ -679,7 +804,8 @@ def run_errors(mem_taps):
     # a swap waiting for its boundary is latched by a realignment that meets its limit
     waiting_last, _ = case.swap(1, at=b - 3)
     assert waiting_last + 4 - me == b + 1
-    case.read(pk.STATUS, 1, at=b - 1)
+    # the slot sampled at the realignment's edge still shows the swap pending
+    case.read(pk.STATUS, 1, at=b + 1)
     case.samples(b, list(range(7)), gaussian(rng, 7))
     second_realign = b + 7
     stim.strobes(realign, b + 1)
@@ -687,10 +813,24 @@ def run_errors(mem_taps):
     case.read(pk.STATUS, 1, at=second_realign + 1)
     for _ in range(8):
         case.samples(b, END, gaussian(rng, 24)); b += 32
-    stim.strobes(second_realign, b + 400)
     third_error = case.read(pk.ERROR, 2, at=second_realign + SETTLE + 20)
     case.send(pk.register_write(pk.ERROR_CLEAR, 0x3F, me))
     final = case.read(pk.ERROR, 2)
+
+    # a realignment late in a full block of loud samples: the restart block still reads a zero overlap, and
+    # the waiting swap that it completes shows done in the slot sampled at its edge + 1
+    cut = b
+    case.samples(cut, FRONT, gaussian(rng, 24, -3.0))
+    third_realign = cut + 26
+    stim.strobes(second_realign, third_realign)
+    waiting_last, _ = case.swap(0, at=third_realign - 12)
+    assert cut < waiting_last + 4 - me <= third_realign
+    case.read(pk.STATUS, 1, at=third_realign - 5)
+    b = third_realign
+    for _ in range(3):
+        case.samples(b, FRONT, gaussian(rng, 24, -3.0)); b += 32
+    stim.strobes(third_realign, b + 400)
+    fourth_error = case.read(pk.ERROR, 2, at=third_realign + SETTLE + 20)
 
     result = checked(case, mem_taps)
     case.finish(last_event(result))
@@ -700,12 +840,18 @@ def run_errors(mem_taps):
     assert read_values(result, second_error, 2) == [ERROR_STROBE, 0], read_values(result, second_error, 2)
     assert read_values(result, third_error, 2) == [ERROR_STROBE, 0], read_values(result, third_error, 2)
     assert read_values(result, final, 2) == [0, 0]
-    assert result.realignments == [realign, second_realign], result.realignments
+    assert read_values(result, fourth_error, 2) == [ERROR_STROBE, 0], read_values(result, fourth_error, 2)
+    assert result.realignments == [realign, second_realign, third_realign], result.realignments
     status = [read_values(result, edge, 1)[0] for edge, address, _ in case.reads if address == pk.STATUS]
-    assert status == [0x13, 0x10, 0x12, 0x11], status
+    assert status == [0x13, 0x10, 0x10, 0x12, 0x11, 0x10], status
     dropped = [edge for edge, why in result.dropped_samples if why == "overflow"]
     assert dropped == [base + 24]
-    case.notes.append(f"realignments at {realign} and {second_realign}, missing strobes at {sorted(skipped)}")
+    restart = next(block for block in result.blocks if block["start"] == third_realign)
+    stale = np.array([complex(stim.smp_i[edge], stim.smp_q[edge]) for edge in range(cut, cut + 24)])
+    stale_real, _ = arith.block_datapath(stale, restart["slots"], coef[0], coef[1])
+    assert restart["set"] == 0 and (stale_real[:3] != restart["z"][0][:3]).all()
+    case.notes.append(f"realignments at {realign}, {second_realign} and {third_realign}, missing strobes at "
+                      f"{sorted(skipped)}")
     return case, result
 
 

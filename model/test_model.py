@@ -302,6 +302,16 @@ def test_training_sums(true_lag):
     assert (lag, words) == (expected_lag, expected)
 
 
+def test_misread_lag_search():
+    metrics = [100] * 33
+    metrics[9] = 0x2659
+    metrics[22] = 7946
+    assert int(np.argmax(metrics)) - 16 == -7
+    assert gen.misread_lag(metrics, 13) == gen.misread_lag(metrics, 13, alternate=True) == 6
+    metrics[22], metrics[21] = 100, 7946
+    assert gen.misread_lag(metrics, 13) == 5 and gen.misread_lag(metrics, 13, alternate=True) == -7
+
+
 # CYCLE-LEVEL PORT MODEL
 
 def loaded_case(inst_id=0, name="model"):
