@@ -193,6 +193,17 @@ module dpd_predistorter #(
       if (current_valid) begin
         line_i[m] <= line_i[m-1];
         line_q[m] <= line_q[m-1];
+      end
+    end
+  end
+
+  // The delayed indexes are reset so that a tap without history reads a defined entry, whose gain is then
+  // multiplied by the zero sample
+  always_ff @(posedge clk) begin
+    for (int m = 1; m < MEM_TAPS; m++) begin
+      if (reset) begin
+        line_index[m] <= '0;
+      end else if (current_valid) begin
         line_index[m] <= line_index[m-1];
       end
     end

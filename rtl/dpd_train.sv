@@ -258,11 +258,15 @@ module dpd_train #(
   logic [1:0] next_tap_i;
   logic [2:0] index_i;
   logic [2:0] index_j;
+  logic [MEM_TAPS:0][23:0] basis_row_i;
+  logic [MEM_TAPS:0][23:0] basis_row_j;
 
   assign next_order_i = tap_i == LAST_TAP ? order_i + 2'd1 : order_i;
   assign next_tap_i = tap_i == LAST_TAP ? 2'd0 : tap_i + 2'd1;
   assign index_i = {1'b0, tap_i} + {2'b0, !step[0]};
   assign index_j = {1'b0, tap_j} + {2'b0, !step[0]};
+  assign basis_row_i = basis[order_i];
+  assign basis_row_j = basis[order_j];
 
   // FIRST FEEDBACK WORDS
   // The word before the first pair primes feedback_spare for odd lags
@@ -312,19 +316,19 @@ module dpd_train #(
       issue_kind = order1_issue ? KIND_ORDER1 : KIND_ORDER2;
       issue_slot = step == 8'd9 || step == 8'd14;
       issue_by_energy = 1'b1;
-      issue_b = basis[order1_issue ? 0 : 1][issue_slot];
+      issue_b = order1_issue ? basis[0][issue_slot] : basis[1][issue_slot];
     end
     if (sum_issue) begin
       issue_kind = step[0] ? KIND_TERM1 : KIND_TERM0;
       issue_first = first_pair && !step[0];
-      issue_a = basis[order_i][index_i];
+      issue_a = basis_row_i[index_i];
       if (SKIP_FIRST_TERM && first_pair && !step[0]) begin
         issue_a = '0;
       end
       if (right_side) begin
         issue_b = step[0] ? output_word[47:24] : output_word[23:0];
       end else begin
-        issue_b = basis[order_j][index_j];
+        issue_b = basis_row_j[index_j];
       end
     end
   end
@@ -664,10 +668,10 @@ module dpd_train #(
     end
 
     if (basis_load) begin
-      for (int k = 0; k < 3; k++) begin
-        for (int m = 2; m <= MEM_TAPS; m++) begin
-          basis[k][m] <= basis[k][m - 2];
-        end
+      for (int m = 2; m <= MEM_TAPS; m++) begin
+        basis[0][m] <= basis[0][m - 2];
+        basis[1][m] <= basis[1][m - 2];
+        basis[2][m] <= basis[2][m - 2];
       end
       basis[0][1] <= lag[0] ? feedback_spare : feedback_word[23:0];
       basis[0][0] <= lag[0] ? feedback_word[23:0] : feedback_word[47:24];
