@@ -247,11 +247,11 @@ fixed at RTL freeze.
 
 The macros stand in two columns flush with the west and east core edges, pins facing the centre (the west
 column mirrored). The columns follow the data flow from north to south: framer and coefficient RAM at the top
-of the west column, the output RAM at the top of the east column, gain tables 0 (west) and 1 (east) in
-the middle, and the capture (west) and result (east) RAMs at the bottom, near the DAC and feedback registers.
-With two taps (see Sizing) the west column holds 28.0 + 28.0 + 33.6 + 42.0 = 131.6 um of macros (framer,
-coefficient, gain 0, capture) and the east column 28.0 + 33.6 + 21.6 = 83.2 um (output, gain 1, result). A
-third and a fourth gain table would go into the east column (116.8 and 150.4 um). A
+of the west column, the output RAM at the top of the east column, gain tables 0 (west) and 1 and 2 (east)
+in the middle, and the capture (west) and result (east) RAMs at the bottom, near the DAC and feedback registers.
+With three taps (see Sizing) the west column holds 28.0 + 28.0 + 33.6 + 42.0 = 131.6 um of macros (framer,
+coefficient, gain 0, capture) and the east column 28.0 + 33.6 + 33.6 + 21.6 = 116.8 um (output, gains 1 and
+2, result). A fourth gain table would go to the top of the east column (150.4 um). A
 band about 10 um tall at mid height stays free of macros on both sides, so the chain pins (west and east, at
 the same heights) reach the configuration logic directly. The DAC and feedback registers sit against the
 south edge, since the south budget leaves 350 ps inside the macro.
@@ -272,8 +272,10 @@ rail with each SRAM taken as 1.5 mW.
 Sizing
 ------
 
-The first synthesis, with ``MEM_TAPS`` = 3, gave 71,378 cells and 8,511 um2 of cells, and placement with scan
-and repair gave 70,375 placed cells and 9,060 um2 (flow run ``real1`` of the placement stage). Each tap costs
-about 9,500 cells in the predistorter and one gain-table macro, so two taps give an estimate of about 61,000
-placed cells and four about 80,000. Two taps come nearest 52,000, so ``MEM_TAPS`` = 2 and the macro has seven
-macros. The training basis then has six functions, 21 + 6 = 27 sums.
+The first synthesis, with ``MEM_TAPS`` = 3 and the delay-oriented mapping, gave 71,378 cells and 8,511 um2,
+and placement with scan and repair 70,375 placed cells (runs ``place-01`` and ``place-04`` in
+``runs/runs.csv``). Each tap costs about 5,800 placed cells and one gain-table macro: two taps placed at
+64,584 cells. The same RTL mapped for area flow placed at 54,237 cells with three taps, 7,722 um2, and missed
+the clock by 23 ps at placement on two short paths (run ``place-02``). We take three taps with the area-flow
+mapping, the nearest to 52,000 placed cells: eight macros, and a training basis of nine functions
+(45 + 9 = 54 sums).

@@ -171,7 +171,7 @@ class Result:
 
 
 class Macro:
-    def __init__(self, stim, mem_taps=2):
+    def __init__(self, stim, mem_taps=3):
         self.stim = stim
         self.mem_taps = mem_taps
         self.result = Result()
@@ -575,6 +575,6 @@ class Macro:
         return 0
 
 
-def simulate(stimulus, mem_taps=2):
+def simulate(stimulus, mem_taps=3):
     """Expected DAC outputs (edge, source edge, i, q) and chain words (edge, sop, data) for a stimulus."""
     return Macro(stimulus, mem_taps).run()

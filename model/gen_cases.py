@@ -936,7 +936,7 @@ def write_case(case, result, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
-    parser.add_argument("--mem-taps", type=int, default=2)
+    parser.add_argument("--mem-taps", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     args = parser.parse_args()
     total = time.time()

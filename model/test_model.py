@@ -12,6 +12,7 @@ import gen_cases as gen
 from dpd_model import LATENCY, ERROR_OVERFLOW, Stimulus, simulate
 
 SQRT_HALF = np.sqrt(0.5)
+TAPS = 3  # the design's MEM_TAPS, the model's default
 
 
 def gaussian_frames(count, seed, dbfs=-12.0):
@@ -315,8 +316,8 @@ def test_misread_lag_search():
 # CYCLE-LEVEL PORT MODEL
 
 def loaded_case(inst_id=0, name="model"):
-    case = gen.Case(name, inst_id, 4000, 2, 11)
-    start = gen.prologue(case, gen.unit_coefficients(), gen.unity_gains(2))
+    case = gen.Case(name, inst_id, 4000, TAPS, 11)
+    start = gen.prologue(case, gen.unit_coefficients(), gen.unity_gains(TAPS))
     return case, start
 
 
@@ -336,17 +337,17 @@ def test_latency_for_every_pattern():
 
 
 def test_predistorter_history_spans_blocks():
-    case = gen.Case("model", 0, 4000, 2, 12)
-    start = gen.prologue(case, gen.fir_coefficients([1.0, 0.1j]), gen.memory_gains(2, 1.0, (4.0, 4.0)))
+    case = gen.Case("model", 0, 4000, TAPS, 12)
+    start = gen.prologue(case, gen.fir_coefficients([1.0, 0.1j]), gen.memory_gains(TAPS, 1.0, (4.0, 4.0)))
     case.block_traffic(start, 6, [gen.FRONT, gen.END, list(range(23))])
     result = simulate(case.stim)
     assert not result.problems
     x_real = np.array([xr for _, xr, _ in result.pd_inputs])
     x_imag = np.array([xi for _, _, xi in result.pd_inputs])
-    gains = gen.memory_gains(2, 1.0, (4.0, 4.0))
+    gains = gen.memory_gains(TAPS, 1.0, (4.0, 4.0))
     rows = len(x_real)
-    out_real, out_imag = arith.predistort(x_real, x_imag, [np.repeat(gains[m, 0][None, :], rows, axis=0) for m in range(2)],
-                                          [np.repeat(gains[m, 1][None, :], rows, axis=0) for m in range(2)])
+    out_real, out_imag = arith.predistort(x_real, x_imag, [np.repeat(gains[m, 0][None, :], rows, axis=0) for m in range(TAPS)],
+                                          [np.repeat(gains[m, 1][None, :], rows, axis=0) for m in range(TAPS)])
     assert [(real, imag) for _, _, real, imag in result.dac] == list(zip(out_real.tolist(), out_imag.tolist()))
 
 

@@ -1,6 +1,6 @@
 // Transmit linearizer: overlap-save equalizer, memory-polynomial predistorter and training engine.
 module dpd #(
-  parameter int MEM_TAPS = 2
+  parameter int MEM_TAPS = 3
 ) (
   // NORTH
   input  logic        core_clk,

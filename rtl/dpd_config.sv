@@ -1,6 +1,6 @@
 // Configuration chain register, packet decode, table writes, swap and arm latching, reads and status.
 module dpd_config #(
-  parameter int MEM_TAPS = 2,
+  parameter int MEM_TAPS = 3,
   parameter int LATENCY  = 169
 ) (
   input  logic                clk,

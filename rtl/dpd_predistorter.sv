@@ -1,6 +1,6 @@
 // Memory-polynomial predistorter: table index, per-tap gain lookup and multiply, sum and DAC registers.
 module dpd_predistorter #(
-  parameter int MEM_TAPS = 2
+  parameter int MEM_TAPS = 3
 ) (
   input  logic                clk,
   input  logic                reset,

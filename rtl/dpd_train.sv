@@ -1,6 +1,6 @@
 // Training engine: capture, lag search and basis sums behind its own clock gate.
 module dpd_train #(
-  parameter int MEM_TAPS = 2
+  parameter int MEM_TAPS = 3
 ) (
   input  logic        clk,
   input  logic        reset,
