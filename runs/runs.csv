@@ -1,0 +1,7 @@
+run,rtl,mem_taps,synthesis,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,ir_vdd_pct,record
+place-01,first full RTL,3,ABC delay map,placed,35.9,0.0,-14.2,-,-,9060.0,70375,5.34,first_placement.rst
+place-01-grid,first full RTL,3,ABC delay map,placed,35.9,0.0,-14.2,-,-,9060.0,70375,1.42,power_grid_pitch.rst
+place-02,first full RTL,3,ABC &nf map,placed,-23.0,-188.6,-13.9,-,-,7722.2,54237,1.69,synthesis_mapping.rst
+place-03,RTL with training and configuration edits,3,ABC delay map,placed,41.0,0.0,-14.4,-,-,9534.6,75177,1.26,first_placement.rst
+place-04,RTL at two taps,2,ABC delay map,placed,56.6,0.0,-14.2,-,-,8351.6,64584,1.30,first_placement.rst
+place-05,RTL at two taps with training edits,2,ABC delay map,placed,35.7,0.0,-14.0,-,-,8466.1,65947,1.32,first_placement.rst
