@@ -19,7 +19,7 @@ STAMPS := $(BUILD_DIR)/stamps
 REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE
+.PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-scan test-scan unit ci
 all: ci-flow
 
 # STAGE KEYS
@@ -115,3 +115,70 @@ test-check:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# OWN CHECKS
+CHECKS := build/checks
+SCAN_NETLIST ?= $(BUILD_DIR)/3_3_placed.v
+
+# Four-state RTL simulation from an all-X start: no unknown output after reset
+check-fourstate:
+	@scripts/fourstate.sh --out $(CHECKS)/fourstate reset startup
+
+# The four-state check must fail on RTL whose dac_valid has no reset
+test-fourstate:
+	@mkdir -p $(CHECKS)
+	@if scripts/fourstate.sh --patch tests/cases/fourstate_bad/dac_valid_no_reset.patch \
+	    --out $(CHECKS)/fourstate_bad reset > $(CHECKS)/test_fourstate.log 2>&1; then \
+	  cat $(CHECKS)/test_fourstate.log; echo "test-fourstate: the bad RTL passed"; exit 1; \
+	fi
+	@grep -q "unknown control output: dac_valid=x" $(CHECKS)/fourstate_bad/reset.log \
+	  || { cat $(CHECKS)/test_fourstate.log; echo "test-fourstate: no unknown dac_valid reported"; exit 1; }
+	@echo "test-fourstate: the bad RTL fails as expected"
+
+# Scan shift through every chain of the netlist
+check-scan: $(BUILD_DIR)/3_3_placed.odb
+	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
+
+# The scan check must fail on crossed and broken chains and on a flop that does not shift
+test-scan: $(BUILD_DIR)/3_3_placed.odb
+	@mkdir -p $(CHECKS)
+	@for case in "crossed:chain 0 ends at scan_out\[1\]" "broken:chain 3 breaks after" "scan_enable:CHAIN 5 FAIL"; do \
+	  edit=$${case%%:*}; log=$(CHECKS)/test_scan_$$edit.log; \
+	  if python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --edit tests/cases/scan_bad/$$edit.edit \
+	      --out $(CHECKS)/scan_bad_$$edit > $$log 2>&1; then \
+	    cat $$log; echo "test-scan: $$edit passed"; exit 1; \
+	  fi; \
+	  grep -q "$${case#*:}" $$log || { cat $$log; echo "test-scan: $$edit failed for another reason"; exit 1; }; \
+	  echo "test-scan: $$edit fails as expected"; \
+	done
+
+# Unit benches of the transforms and of the datapath against the model's vectors
+unit:
+	@mkdir -p $(CHECKS)
+	@verilator --binary --timing -Itests/cases/unit_fft --top-module fft_unit_tb -Mdir $(CHECKS)/unit_fft \
+	  tb/unit/fft_unit_tb.sv rtl/dpd_fft.sv rtl/dpd_fft_stage.sv > $(CHECKS)/unit_fft_build.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/unit_fft_build.log; exit 1; }
+	@$(CHECKS)/unit_fft/Vfft_unit_tb > $(CHECKS)/unit_fft.log 2>&1 || { tail -n 20 $(CHECKS)/unit_fft.log; exit 1; }
+	@grep -qx "BENCH PASS" $(CHECKS)/unit_fft.log && ! grep -q "BENCH FAIL" $(CHECKS)/unit_fft.log \
+	  || { tail -n 20 $(CHECKS)/unit_fft.log; exit 1; }
+	@verilator --binary --timing -Itests/cases/unit_datapath --top-module datapath_unit_tb -Mdir $(CHECKS)/unit_datapath \
+	  tb/unit/datapath_unit_tb.sv rtl/dpd_timebase.sv rtl/dpd_framer.sv rtl/dpd_fft.sv rtl/dpd_fft_stage.sv \
+	  rtl/dpd_equalizer.sv rtl/dpd_outbuf.sv rtl/dpd_ram_2p64x64.sv tb/models/fakeregfile_64x64.sv \
+	  > $(CHECKS)/unit_datapath_build.log 2>&1 || { tail -n 20 $(CHECKS)/unit_datapath_build.log; exit 1; }
+	@$(CHECKS)/unit_datapath/Vdatapath_unit_tb > $(CHECKS)/unit_datapath.log 2>&1 || { tail -n 20 $(CHECKS)/unit_datapath.log; exit 1; }
+	@grep -qx "BENCH PASS" $(CHECKS)/unit_datapath.log && ! grep -q "BENCH FAIL" $(CHECKS)/unit_datapath.log \
+	  || { tail -n 20 $(CHECKS)/unit_datapath.log; exit 1; }
+	@echo "unit: transform and datapath benches pass"
+
+# CI
+# The model's tests, sign-off of the function, the flow through placement with its
+# checks, sign-off's early checks on the placed database, and our own checks
+SIGNOFF_CI := build/signoff_ci
+ci:
+	@python3 -m pytest -q model
+	@$(MAKE) --no-print-directory unit
+	@signoff run signoff/dpd.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/function
+	@$(MAKE) --no-print-directory ci-flow
+	@signoff run signoff/dpd.toml --early $(BUILD_DIR)/3_3_placed.odb --out $(SIGNOFF_CI)/early
+	@$(MAKE) --no-print-directory check-fourstate test-fourstate check-scan test-scan
+	@echo "ci: 9 passed, 0 failed"
