@@ -50,7 +50,6 @@ module dpd_equalizer (
   endfunction
 
   localparam logic [29:0] ROW_CONSTANT = 30'(-(2 ** 15 + 2 ** 17 + 2 ** 19 + 2 ** 21 + 2 ** 23 + 2 ** 25 + 2 ** 27));
-  localparam logic [29:0] ROUND_OFFSET = 30'(2 ** 11 - 1);
 
   function automatic logic [12:0] sign_bits(input logic [20:0] digits);
     logic [12:0] bits;
@@ -73,7 +72,7 @@ module dpd_equalizer (
     return add3(first[29:0], first[59:30], z);
   endfunction
 
-  // Sum of two products of digits and operands plus ROUND_OFFSET, in carry-save form
+  // Sum of two products of digits and operands, in carry-save form
   function automatic logic [59:0] product_sum(input logic [13:0] operand_a, input logic [20:0] digits_a,
                                               input logic [13:0] operand_b, input logic [20:0] digits_b);
     logic [29:0] rows [16];
@@ -83,7 +82,6 @@ module dpd_equalizer (
       rows[k] = 30'(booth_row(operand_a, digits_a[3*k +: 3])) << (2 * k);
       rows[7+k] = 30'(booth_row(operand_b, digits_b[3*k +: 3])) << (2 * k);
     end
-    rows[6] = rows[6] | ROUND_OFFSET;  // bits 11:0 of this row are free
     rows[14] = ROW_CONSTANT | 30'(sign_bits(digits_a));
     rows[15] = 30'(sign_bits(digits_b));
     for (int g = 0; g < 4; g++) begin
@@ -96,28 +94,17 @@ module dpd_equalizer (
     return add4(level_two[0][29:0], level_two[0][59:30], level_two[1][29:0], level_two[1][59:30]);
   endfunction
 
-  function automatic logic [13:0] saturate(input logic [17:0] value);
-    logic overflow;
-    overflow = (value[17:13] != '0) && (value[17:13] != '1);
-    return overflow ? {value[17], {13{~value[17]}}} : value[13:0];
-  endfunction
-
   // Add, round by 12 to nearest with ties away from zero, saturate to 14 bits
-  // The tree has already added 2^11 - 1, so the upper half takes one more when the lower halves carry
-  // or, for a non-negative value, when they sum to all ones. Both outcomes are formed side by side to
-  // keep the rounding off the carry chain.
   function automatic logic [13:0] round_product(input logic [59:0] carry_save);
-    logic [11:0] lower_sum;
-    logic [11:0] lower_carry;
-    logic [17:0] upper;
-    logic [17:0] upper_next;
-    logic increment;
-    lower_sum = carry_save[11:0];
-    lower_carry = carry_save[41:30];
-    upper = carry_save[29:12] + carry_save[59:42];
-    upper_next = carry_save[29:12] + carry_save[59:42] + 18'd1;
-    increment = (lower_sum > ~lower_carry) || (lower_sum == ~lower_carry && !upper[17]);
-    return increment ? saturate(upper_next) : saturate(upper);
+    logic [29:0] product;
+    logic round_up;
+    logic [17:0] rounded;
+    logic overflow;
+    product = carry_save[29:0] + carry_save[59:30];
+    round_up = product[11] & (~product[29] | (|product[10:0]));
+    rounded = product[29:12] + 18'(round_up);
+    overflow = (rounded[17:13] != '0) && (rounded[17:13] != '1);
+    return overflow ? {rounded[17], {13{~rounded[17]}}} : rounded[13:0];
   endfunction
 
   // COEFFICIENT READ

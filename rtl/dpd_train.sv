@@ -81,11 +81,6 @@ module dpd_train #(
     return shifted[11:0];
   endfunction
 
-  // Carry-save adder: {carry, sum}
-  function automatic logic [63:0] add3(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
-    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
-  endfunction
-
   // CLOCK GATE
   logic clock_enable;
   logic gate_enable;
@@ -177,16 +172,10 @@ module dpd_train #(
   logic signed [18:0] ri_low;
   logic signed [17:0] ir_high;
   logic signed [17:0] ir_low;
-  logic [63:0] real_first;               // {carry, sum}
-  logic [63:0] real_second;
-  logic [63:0] real_third;
-  logic [63:0] real_fourth;
-  logic [63:0] imag_first;
-  logic [63:0] imag_second;
-  logic [31:0] real_sum;
-  logic [31:0] real_carry;
-  logic [25:0] imag_sum;
-  logic [25:0] imag_carry;
+  logic signed [31:0] rr_product;
+  logic signed [31:0] ii_product;
+  logic signed [24:0] ri_product;
+  logic signed [23:0] ir_product;
   logic [31:0] product_real;
   logic signed [25:0] product_imag;
   logic [3:0][2:0] stage_kind;
@@ -584,8 +573,7 @@ module dpd_train #(
   end
 
   // MULTIPLIER
-  // conj(a) * b: products of slices of b in one stage, their carry-save sum in the next, and the
-  // carry-propagate add in the last
+  // conj(a) * b, each product formed from slices of b in one stage and summed in the next
   always_ff @(posedge engine_clk) begin
     if (correlate_metric) begin
       op_a_real <= acc_real[31:16];
@@ -615,24 +603,13 @@ module dpd_train #(
     ir_high <= 18'(signed'(op_a_imag[11:0])) * 18'(signed'(op_b_real[11:6]));
     ir_low <= 18'(signed'(op_a_imag[11:0])) * 18'(signed'({1'b0, op_b_real[5:0]}));
 
-    real_sum <= real_fourth[31:0];
-    real_carry <= real_fourth[63:32];
-    imag_sum <= 26'(imag_second[31:0]);
-    imag_carry <= 26'(imag_second[63:32]) | 26'd1;
+    rr_product <= (32'(rr_high) <<< 10) + (32'(rr_middle) <<< 5) + 32'(rr_low);
+    ii_product <= (32'(ii_high) <<< 10) + (32'(ii_middle) <<< 5) + 32'(ii_low);
+    ri_product <= (25'(ri_high) <<< 6) + 25'(ri_low);
+    ir_product <= (24'(ir_high) <<< 6) + 24'(ir_low);
 
-    product_real <= real_sum + real_carry;
-    product_imag <= imag_sum + imag_carry;
-  end
-
-  // Slice sums
-  // The ir slices enter inverted, and each takes its +1 in the free low bit of a carry vector.
-  always_comb begin
-    real_first = add3(32'(rr_high) <<< 10, 32'(rr_middle) <<< 5, 32'(rr_low));
-    real_second = add3(32'(ii_high) <<< 10, 32'(ii_middle) <<< 5, 32'(ii_low));
-    real_third = add3(real_first[31:0], real_first[63:32], real_second[31:0]);
-    real_fourth = add3(real_third[31:0], real_third[63:32], real_second[63:32]);
-    imag_first = add3(32'(ri_high) <<< 6, 32'(ri_low), ~(32'(ir_high) <<< 6));
-    imag_second = add3(imag_first[31:0], imag_first[63:32] | 32'd1, ~32'(ir_low));
+    product_real <= 32'(rr_product + ii_product);
+    product_imag <= 26'(ri_product) - 26'(ir_product);
   end
 
   always_ff @(posedge engine_clk) begin
