@@ -41,3 +41,8 @@ reason = "scan flops are swapped and stitched into eight chains after global pla
 
 [power]
 workload = "test=workload"
+
+# RENAMED REGISTERS
+[[retimed]]
+registers = ["u_forward.g_stage*", "u_inverse.g_stage*", "bin_real", "bin_imag"]
+reason = "synthesis flattens the transforms' exchange buffers and pair registers into bit names of its own, so these are compared by the random runs"
