@@ -24,8 +24,8 @@ First review
      - serious
      - Columns assigned from the LEF heights: west 131.6 um, east 116.8 um with three taps, a fourth gain
        table on top of the east column (150.4 um); the outline is sized from the routed area.
-     - Floorplan stage with its column-height check, the flow's floorplan check in CI and the flow to global
-       placement (fails on an illegal macro).
+     - ``flow/floorplan.tcl`` (stops when a column does not fit), ``make check-layout`` (column heights,
+       keep-outs, orientation) in ``make ci``, and sign-off's macros and placement checks.
    * - R2
      - Output slots tied to the strobe gave a latency of 169 cycles for front-loaded samples and 161 for
        end-loaded ones, so the spread was 8 and instances with other valid phases differed.
@@ -68,22 +68,23 @@ First review
      - serious
      - After reset the timebase idles until the first strobe, which aligns it without error; the first
        block's overlap reads as zero.
-     - ``reset`` (releases at phases 1, 16 and 31, accesses in the first accepted cycle), gatesim from
-       random and all-ones starts, the four-state Icarus run.
+     - ``reset`` (releases at phases 1, 16 and 31, accesses in the first accepted cycle), sign-off's gatesim
+       from random and all-ones starts, ``make check-fourstate`` (Icarus from an all-X start).
    * - R8
      - A reset spread by a register tree left outputs running for d cycles, and gating the outputs straight
        from ``rst_n`` needed 1,180 ps in a 1,000 ps cycle.
      - serious
      - ``rst_n`` drives no port-to-port path; inputs stop being accepted and outputs go low d = 3 cycles
        after each edge of ``rst_n``, stated cycle by cycle in the interface.
-     - ``reset`` (outputs and a configuration write checked through the window), func timing with no path
-       from ``rst_n`` to an output.
+     - ``reset`` (outputs and a configuration write checked through the window), sign-off's slack and
+       constrained checks in mode func.
    * - R9
      - With 400 ps outside on both chain directions, each instance could use 570 ps inside, so an abutted
        hop could need 1,140 ps while both instances passed alone.
      - serious
      - The SDC sets 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, keeping each side within 370 ps.
-     - Flat timing of two abutted instances at SS setup and FF hold (first full pass).
+     - ``make check-abutted``: flat timing of two abutted copies of the final netlist with their SPEF, the hop
+       at SS setup and FF hold.
    * - R10
      - A read whose gap before the response slots was sent with ``valid`` low met the cut-short rule and was
        dropped everywhere.
@@ -102,24 +103,25 @@ First review
        two-port.
      - minor
      - Own two-port models with a write mask, defining a read that meets a masked write.
-     - ``signoff run --only gatesim`` on the synthesized netlist.
+     - Sign-off's gatesim on the synthesized and the final netlist (tb/models).
    * - R13
      - The ``dac_*`` load of 10 fF was given only in mode func.
      - minor
      - The limits give ``dac_*`` 10 fF in every mode.
-     - ``signoff validate`` on the limits, sdc check in both modes.
+     - ``signoff validate`` on the limits, sign-off's sdc check in both modes.
    * - R14
      - An outline sized from the synthesized area would route at 61 to 68% utilization.
      - minor
      - The outline is sized from the routed area of the first full pass and fixed at RTL freeze.
-     - Utilization figure of the placement stage, and of the routed database in the first full pass.
+     - ``make check-targets`` on the routed database (utilization, and the outline that 53% gives).
    * - R15
      - The limits set 104,000 cells, twice the planned 52,000, and carry no goal on insertion delay or
        skew.
      - not a fault
      - The cell ceiling allows for synthesis settings; insertion and skew are measured by our own script
        over all registers and macro clock pins.
-     - Cell count in the run table at each synthesis, own insertion and skew script on the routed database.
+     - Cell counts in ``runs/runs.csv``, ``make check-targets`` (insertion and skew at SS over every register
+       and macro clock pin).
 
 Second review
 -------------
