@@ -19,7 +19,8 @@ STAMPS := $(BUILD_DIR)/stamps
 REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-scan test-scan unit ci
+.PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-scan test-scan unit ci check-targets test-targets check-abutted test-abutted
+.PHONY: cts grt route final gds timing-final picture-routed check-layout-final signoff
 all: ci-flow
 
 # STAGE KEYS
@@ -39,6 +40,13 @@ KEY_scan = $(FLOW_COMMON) flow/scan.tcl $(OPENROAD_TOOL)
 KEY_place_detail = $(FLOW_COMMON) $(CONSTRAINTS) flow/place_detail.tcl $(OPENROAD_TOOL)
 KEY_report_placed = $(FLOW_COMMON) $(CONSTRAINTS) flow/report_placed.tcl $(OPENROAD_TOOL)
 KEY_ir_placed = $(FLOW_COMMON) $(CONSTRAINTS) flow/ir_placed.tcl $(OPENROAD_TOOL)
+KEY_cts = $(FLOW_COMMON) $(CONSTRAINTS) flow/cts.tcl $(OPENROAD_TOOL)
+KEY_cts_repair = $(FLOW_COMMON) $(CONSTRAINTS) flow/cts_repair.tcl $(OPENROAD_TOOL)
+KEY_grt = $(FLOW_COMMON) $(CONSTRAINTS) flow/grt.tcl $(OPENROAD_TOOL)
+KEY_route = $(FLOW_COMMON) flow/route.tcl $(OPENROAD_TOOL)
+KEY_finish = $(FLOW_COMMON) flow/finish.tcl $(OPENROAD_TOOL)
+KEY_gds = flow/gds.sh FLOW_HOME=$(FLOW_HOME) 'klayout=$(shell klayout -v)'
+KEY_report_final = $(FLOW_COMMON) $(CONSTRAINTS) flow/report_final.tcl $(OPENROAD_TOOL)
 
 $(STAMPS)/%.key: FORCE
 	@flow/stage_key.sh $@ $(KEY_$*)
@@ -68,12 +76,34 @@ $(eval $(call openroad_stage,place_detail,3_3_placed.odb,3_2_scan.odb))
 $(eval $(call openroad_stage,report_placed,reports/3_placed_summary.txt,3_3_placed.odb))
 $(eval $(call openroad_stage,ir_placed,reports/3_placed_ir.txt,3_3_placed.odb))
 
+$(eval $(call openroad_stage,cts,4_1_cts.odb,3_3_placed.odb))
+$(eval $(call openroad_stage,cts_repair,4_2_repaired.odb,4_1_cts.odb))
+$(eval $(call openroad_stage,grt,5_1_grt.odb,4_2_repaired.odb))
+$(eval $(call openroad_stage,route,5_2_route.odb,5_1_grt.odb))
+$(eval $(call openroad_stage,finish,6_final.odb,5_2_route.odb))
+$(eval $(call openroad_stage,report_final,reports/6_final_summary.txt,6_final.odb))
+
+# The DEF and the netlist are written with the final database
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.key $(BUILD_DIR)/6_final.def
+	@echo "gds: 6_final.def -> 6_final.gds, log $(LOGS)/gds.log"
+	@flow/gds.sh > $(LOGS)/gds.log 2>&1 || { tail -n 40 $(LOGS)/gds.log; exit 1; }
+
 floorplan: $(BUILD_DIR)/2_1_floorplan.odb
 pdn: $(BUILD_DIR)/2_2_pdn.odb
 place: $(BUILD_DIR)/3_3_placed.odb
 timing-placed: $(BUILD_DIR)/reports/3_placed_summary.txt
 	@cat $<
 picture: runs/dpd_placed.png
+cts: $(BUILD_DIR)/4_2_repaired.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+timing-final: $(BUILD_DIR)/reports/6_final_summary.txt
+	@cat $(BUILD_DIR)/reports/6_final_clock.txt $<
+picture-routed: runs/dpd_routed.png
 ir-placed: $(BUILD_DIR)/reports/3_placed_ir.txt
 	@cat $<
 
@@ -81,9 +111,19 @@ ir-placed: $(BUILD_DIR)/reports/3_placed_ir.txt
 runs/dpd_placed.png: $(BUILD_DIR)/3_3_placed.odb flow/picture.tcl
 	CHECKPOINT=3_3_placed.odb PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# Reduced to 32 colours, which keeps it under 200 KB
+runs/dpd_routed.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	CHECKPOINT=6_final.odb PICTURE=$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
+	  > $(LOGS)/picture_routed.log 2>&1
+	convert $(REPORTS)/6_final.png -colors 32 PNG8:$@
+	convert $(REPORTS)/6_final.png -resize 320x -colors 32 PNG8:runs/dpd_routed_small.png
+
 # CHECKS
 # The placed layout and the flow settings against the floorplan and scan targets
 check-layout: $(BUILD_DIR)/3_3_placed.odb
+	openroad -python -exit scripts/check_layout.py --settings flow/settings.tcl --odb $<
+
+check-layout-final: $(BUILD_DIR)/6_final.odb
 	openroad -python -exit scripts/check_layout.py --settings flow/settings.tcl --odb $<
 
 # Every object that each mode's constraints name exists in the placed netlist, and
@@ -152,6 +192,55 @@ test-scan: $(BUILD_DIR)/3_3_placed.odb
 	  echo "test-scan: $$edit fails as expected"; \
 	done
 
+FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
+FINAL_NETLIST ?= $(BUILD_DIR)/6_final.v
+FINAL_SPEF ?= $(BUILD_DIR)/6_final.spef
+
+# Targets that sign-off does not measure, on the routed macro with its extracted parasitics
+check-targets: $(FINAL_ODB) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)
+	@openroad -python -exit scripts/check_targets.py --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	  > $(CHECKS)/targets.log 2>&1 || { grep -E "^(PASS|FAIL|INFO|TARGETS)|rror" $(CHECKS)/targets.log; exit 1; }
+	@grep -E "^(PASS|FAIL|INFO|TARGETS)" $(CHECKS)/targets.log | grep -v "^PASS scan_chain"
+
+# The targets check must fail on a layout that misses each of them
+test-targets:
+	@mkdir -p $(CHECKS)
+	@if openroad -python -exit scripts/check_targets.py --def tests/cases/targets_bad/bad_layout.def \
+	    --sdc tests/cases/targets_bad/clock.sdc > $(CHECKS)/test_targets.log 2>&1; then \
+	  cat $(CHECKS)/test_targets.log; echo "test-targets: the bad layout passed"; exit 1; \
+	fi
+	@for item in utilization aspect clock_tree clock_parasitics insertion skew slvt scan_chain scan_balance twin_pins chip_layers; do \
+	  grep -q "^FAIL $$item:" $(CHECKS)/test_targets.log \
+	    || { cat $(CHECKS)/test_targets.log; echo "test-targets: no failure reported for $$item"; exit 1; }; \
+	done
+	@echo "test-targets: the bad layout fails as expected"
+
+# Flat timing of two abutted copies across the configuration chain, SS setup and FF hold
+check-abutted: $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)/abutted
+	@python3 scripts/abutted_top.py --netlist $(FINAL_NETLIST) --out $(CHECKS)/abutted/dpd_pair.v
+	@NETLIST=$(FINAL_NETLIST) TOP_NETLIST=$(CHECKS)/abutted/dpd_pair.v SPEF=$(FINAL_SPEF) REPORTS=$(CHECKS)/abutted \
+	  sta -no_init -no_splash -exit scripts/abutted_timing.tcl > $(CHECKS)/abutted.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL|INFO|ABUTTED)|rror" $(CHECKS)/abutted.log; exit 1; }
+	@grep -E "^(PASS|FAIL|INFO|ABUTTED)" $(CHECKS)/abutted.log
+
+# The flat check must fail on a pair whose hop is too slow, too fast and not registered,
+# and whose SPEF annotates one net
+test-abutted:
+	@python3 tests/cases/targets_bad/abutted_bad.py --out $(CHECKS)/abutted_bad > /dev/null
+	@python3 scripts/abutted_top.py --netlist $(CHECKS)/abutted_bad/dpd.v --out $(CHECKS)/abutted_bad/dpd_pair.v > /dev/null
+	@if NETLIST=$(CHECKS)/abutted_bad/dpd.v TOP_NETLIST=$(CHECKS)/abutted_bad/dpd_pair.v \
+	    SPEF=$(CHECKS)/abutted_bad/dpd.spef REPORTS=$(CHECKS)/abutted_bad \
+	    sta -no_init -no_splash -exit scripts/abutted_timing.tcl > $(CHECKS)/test_abutted.log 2>&1; then \
+	  cat $(CHECKS)/test_abutted.log; echo "test-abutted: the bad pair passed"; exit 1; \
+	fi
+	@for line in "^FAIL annotation_slow:" "^FAIL hop_setup:" "^FAIL hop_hold:" "^FAIL setup: the path through u_west/cfg_out_data\[1\] runs from west_cfg_in_data\[1\]"; do \
+	  grep -q "$$line" $(CHECKS)/test_abutted.log \
+	    || { cat $(CHECKS)/test_abutted.log; echo "test-abutted: no failure matching $$line"; exit 1; }; \
+	done
+	@echo "test-abutted: the bad pair fails as expected"
+
 # Unit benches of the transforms and of the datapath against the model's vectors
 unit:
 	@mkdir -p $(CHECKS)
@@ -177,8 +266,24 @@ SIGNOFF_CI := build/signoff_ci
 ci:
 	@python3 -m pytest -q model
 	@$(MAKE) --no-print-directory unit
-	@signoff run signoff/dpd.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/function
+	@signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/function
 	@$(MAKE) --no-print-directory ci-flow
 	@signoff run signoff/dpd.toml --early $(BUILD_DIR)/3_3_placed.odb --out $(SIGNOFF_CI)/early
-	@$(MAKE) --no-print-directory check-fourstate test-fourstate check-scan test-scan
-	@echo "ci: 9 passed, 0 failed"
+	@$(MAKE) --no-print-directory check-fourstate test-fourstate check-scan test-scan test-targets test-abutted
+	@echo "ci: 11 passed, 0 failed"
+
+# SIGN-OFF
+# The whole flow from a clean build folder to the GDS, sign-off, and our own
+# checks on the final netlist; every part runs, and any failure fails the target.
+SIGNOFF_OUT := build/signoff/dpd
+SIGNOFF_CHECKS ?= check-layout-final check-targets check-abutted check-fourstate check-scan
+signoff:
+	@test "$(BUILD_DIR)" = build/dpd || { echo "signoff: signoff/dpd.toml reads build/dpd, not $(BUILD_DIR)"; exit 1; }
+	rm -rf $(BUILD_DIR)
+	$(MAKE) --no-print-directory gds timing-final
+	@status=0; \
+	signoff run signoff/dpd.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	done; \
+	exit $$status

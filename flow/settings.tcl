@@ -25,9 +25,9 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* D
 set synth_lcu_map +/choices/kogge-stone.v
 
 # FLOORPLAN
-# Core sized from the routed area: synthesized cells grow by about 30% with scan,
-# repair, hold buffers and the tree.
-set routed_growth 1.30
+# Core sized from the routed area: synthesized cells grew by 12% to global route
+# (scan, repair, hold buffers, the tree and taps) in run route-01.
+set routed_growth 1.12
 set target_utilization 0.53
 set core_aspect 1.5
 set core_margin 2.16
@@ -88,7 +88,24 @@ set place_density 0.62
 set tap_distance 25
 set scan_chain_count 8
 
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um, M5 has 19. SLVT buffers keep
+# the insertion delay under 350 ps at the slow corner.
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_SL
+set setup_margin 20
+set hold_margin 10
+# SLVT share of all cells that any stage may reach
+set slvt_limit_pct 28
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+# Share of each layer's tracks that global routing leaves free (the platform's)
+set grt_adjustment 0.25
+set droute_iterations 64
+
+# FINISHING
+# One set for each flavour: the placer fills beside a cell with its own implant
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

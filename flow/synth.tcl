@@ -42,7 +42,8 @@ hierarchy -check -top $design_top
 
 # GENERIC SYNTHESIS
 # No full-adder cells and no early ABC pass: the adders go to Kogge-Stone
-# prefix trees and the multipliers to Booth encoding, and ABC maps once, for delay.
+# prefix trees and the multipliers to Booth encoding, and ABC maps once, by area
+# flow (&nf), then buffers and sizes against the clock.
 synth -top $design_top -flatten -noabc -booth -extra-map $synth_lcu_map
 chformal -remove
 delete t:\$print

@@ -3,9 +3,9 @@ Synthesis mapping
 
 The closing notes on ASAP7 at 20,000 cells and more report that the stock adder map (FAx1, HAxp5) and an
 early ABC pass left multipliers short of their clock, and that synthesis without them, with ABC's
-delay-oriented ``map`` script, closed a faster clock for more area. Our synthesis follows that: ``synth
--noabc -booth`` with Kogge-Stone carry trees, no full-adder cells, LVT only, and one ABC pass
-(``flow/abc.script``: ``strash; dch; map -B 0.9`` with sizing and buffering against the 1,000 ps target).
+delay-oriented ``map`` script, closed a faster clock for more area. Our synthesis first followed that:
+``synth -noabc -booth`` with Kogge-Stone carry trees, no full-adder cells, LVT only, and one ABC pass
+(``strash; dch; map -B 0.9`` with sizing and buffering against the 1,000 ps target).
 
 To see what the delay script costs here, we synthesized one snapshot of the full RTL (``MEM_TAPS`` = 3) a
 second time with an ``&nf`` area-flow script in its place, and took both through placement with the same
@@ -32,9 +32,30 @@ With the delay script the worst path is the gain multiply in tap 0, at +35.9 ps:
     Startpoint: u_predistorter.g_tap[0].u_tap.gain_real[8]_reg
     Endpoint: u_predistorter.g_tap[0].u_tap.i_real_upper[14]_reg
 
-We keep the delay script. It is 59 ps faster at placement for 17% more cell area and 30% more cells, and
-placement is where the margin for the clock tree and routing has to come from. The cell count (the plan's
-52,000 placed cells) depends as much on this choice as on ``MEM_TAPS``: three taps with the ``&nf`` script came
-within 5% of it, and two taps with the delay script are expected near 61,000.
+The delay script is 59 ps faster at placement, for 17% more cell area and 30% more cells. The placed cell
+count is a requirement of the specification (52,000 placed cells). With three taps only the ``&nf`` script
+comes near it, within 5%, while the delay script is 35% over, and even two taps with it placed at 64,584
+(run ``place-04``). We therefore map by area flow, with ``MEM_TAPS`` = 3. ``flow/abc.script`` is now the
+``&nf`` script above (``&dch``, three rounds of ``&nf`` with ``&syn2``, ``&if -g -K 6`` and ``&synch2``
+between them, then buffering and sizing against the 1,000 ps target).
 
-Both runs used ideal clocks. The delay script's advantage after the tree and routing is not measured yet.
+The price is the setup margin at placement. The worst paths of ``place-02`` were the equalizer's product
+register to its equalized register and the training multiplier (``ii_middle`` to ``ii_product``). A
+restructured RTL shortens both without a change of latency or function (run ``route-03`` in
+``first_route.rst``). The rest is left to the SLVT repair after the tree.
+
+The first run of the flow with this script (``place-06``, the RTL of the area-flow commit, without the
+restructuring) synthesized 55,876 cells and 7,209.9 um2, and placed 54,480 cells and 7,736.5 um2 in a core of
+122.7 x 183.6 um (45.9% utilization). With ideal clocks its slack at the slow corner was -43.6 ps (TNS
+-1,952 ps), on more paths than in ``place-02``::
+
+    u_equalizer.product_real[2]_reg -> equalized_real[2]_reg                            -43.6 ps
+    u_inverse.g_stage[2].u_stage.g_rotator.partial_carry[2]_reg -> ...pe_real[4]_reg     -41.2 ps
+    u_predistorter.g_tap[1].u_tap.product_q[0]_reg -> u_predistorter.sum_q[28]_reg       -35.3 ps
+    u_forward.g_stage[2].u_stage.g_rotator.partial_sum[3]_reg -> ...pe_imag[10]_reg      -28.3 ps
+
+Both runs in the table used ideal clocks. After the tree, repair and routing, ``place-06`` met setup by
+6.9 ps at the slow corner with 1.6% of its cells in SLVT (run ``route-01``). With the restructured RTL, the
+placed slack in the smaller core of ``route-03`` was +23.1 ps (54,545 placed cells). The equalizer left the
+20 worst paths, and the training multiplier's worst is now its first stage (``op_b_real`` to ``rr_high``,
++24.3 ps).

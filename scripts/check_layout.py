@@ -85,6 +85,8 @@ def check_outline(block):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells, macros = 0.0, 0.0
     for inst in block.getInsts():
+        if inst.getMaster().getType() == "CORE_SPACER":
+            continue
         area = microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
         if inst.getMaster().isBlock():
             macros += area
@@ -139,7 +141,7 @@ def check_macros(block, core, halo):
     kept_out = [[box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo] for side in columns.values() for box in side]
     intruders = 0
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP"):
+        if inst.getMaster().isBlock() or inst.getMaster().getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
             continue
         box = box_um(block, inst.getBBox())
         if any(overlaps(box, zone) for zone in kept_out):
