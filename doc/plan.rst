@@ -242,8 +242,10 @@ Floorplan
 
 The outline is sized at 53% utilization of cells and macros over the core, with the core 1.5 times as tall as
 wide. We size it from the routed area, not the synthesized one, since scan, hold buffers, the clock tree and
-repair add about a quarter to the synthesized cell area. The first full pass measures it, and the outline is
-fixed at RTL freeze.
+repair add to the synthesized cell area. The first full pass (run ``route-01``) measured 12% of growth, from
+7,210 um2 synthesized to 8,060 um2 routed, with 2,608 um2 of macros. At 53% and an aspect of 1.5 that gives a
+core of 115.9 x 173.9 um and a die of 120.2 x 178.2 um, and the flow sizes the core from this growth. The
+outline is fixed at RTL freeze from the next pass's routed area.
 
 The macros stand in two columns flush with the west and east core edges, pins facing the centre (the west
 column mirrored). The columns follow the data flow from north to south: framer and coefficient RAM at the top
