@@ -51,3 +51,17 @@ The IR figure feeds every M7 strap of the block, since ``[power]`` gives no sour
 reach only some of them, so the figure is optimistic; a run with the crossing points as sources is still to
 be made. Utilization is 5.6 points under the 53% target, because the core was sized with a growth of 30% over
 the synthesized area and the design grew by 12%; the next pass sizes the core from this run.
+
+Second run, with the record
+---------------------------
+
+With the RTL reverted and the renamed registers listed, the same database went through a whole run again,
+with ``--record`` (24 minutes)::
+
+    PASS  rtl          7 of 7 items passed, 1020 s
+    PASS  routing      6 of 6 items passed, 840 s
+    SIGNOFF PASS dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures. The verdict is on ``route-01`` alone: the flow's settings have moved
+since that database was made (commit 9f03023), and our own utilization check still fails (47.4% against
+53%), so the design is not signed off until ``make signoff`` passes from a clean checkout.
