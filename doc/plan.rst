@@ -259,7 +259,10 @@ the same heights) reach the configuration logic directly. The DAC and feedback r
 south edge, since the south budget leaves 350 ps inside the macro.
 
 The clock enters at the north centre and runs down a central trunk, so it reaches the flops on both sides of
-the data path and the inner edges of both macro columns within the 350 ps insertion limit.
+the data path and the inner edges of both macro columns within the 350 ps insertion limit. The tree uses SLVT
+buffers (``BUFx12_ASAP7_75t_SL``), since with LVT buffers the registers' mean arrival alone was 336 ps at SS.
+Each SRAM gets a leaf buffer of its own on the register tree, so that no separate macro tree clocks it early
+(``runs/clock_tree.rst``).
 
 North and south pins are on M5, west and east pins on M4, and each east pin has the offset, layer and width of
 its west twin. Signals use M1 to M7. M8 and M9 belong to the chip grid.
@@ -280,4 +283,5 @@ and placement with scan and repair 70,375 placed cells (runs ``place-01`` and ``
 64,584 cells. The same RTL mapped for area flow placed at 54,237 cells with three taps, 7,722 um2, and missed
 the clock by 23 ps at placement on two short paths (run ``place-02``). We take three taps with the area-flow
 mapping, the nearest to 52,000 placed cells: eight macros, and a training basis of nine functions
-(45 + 9 = 54 sums).
+(45 + 9 = 54 sums). After the clock tree, hold repair and routing, run ``route-01`` held 57,156 placed cells,
+52,122 of them logic cells.
