@@ -8,9 +8,9 @@ import odb
 # TARGETS
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.03
-# Cell area grows by 8 to 24% from the placed scan netlist to routing (tree, hold
-# buffers, repair), so a placed layout is projected with the middle of that range.
-PLACED_GROWTH = 1.16
+# Cell area grew by 4% from the placed scan netlist to routing (tree, hold buffers,
+# repair) in run route-01, 7,736.5 to 8,059.8 um2, so a placed layout is projected so.
+PLACED_GROWTH = 1.04
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.05
 CHAINS = 8
