@@ -80,7 +80,7 @@ and pytest, and the OpenROAD flow scripts' ASAP7 platform under `$FLOW_HOME/plat
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, and the four-state and scan shift checks, each with its bad input |
+| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, and the target and abutted-timing checks on their bad inputs; it ends with `ci: 11 passed, 0 failed` |
 | `make signoff` | rebuilds every stage from a clean build folder to GDS, runs the whole sign-off in both modes (func, shift) and our own checks; it takes hours and runs outside CI |
 | `make synth`, `floorplan`, `pdn`, `place`, ... | one stage each; a stage reruns when the content of its inputs changes |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` from the NumPy model |
