@@ -10,9 +10,8 @@ a row.
 
 Figures come from run `route-01`, the first full pass: RTL of commit 84880fb (the RTL of this commit),
 routed by the flow scripts as they stood before commit 9f03023, which changed the core size and the repair
-margins for the next pass. The sign-off figures are from `signoff run signoff/dpd.toml --record`, run at commit
-9f03023 on that
-database (`runs/signoff.csv`); the rest from our own checks on it. The SRAM macros have a typical Liberty
+margins for the next pass. The sign-off figures are from `signoff run signoff/dpd.toml --record`, run at
+commit 9f03023 on that database (`runs/signoff.csv`); the rest from our own checks on it. The SRAM macros have a typical Liberty
 only, so every timing figure on a path through them is an estimate with a 10% derate.
 
 | target (specification) | measured | source | met |
