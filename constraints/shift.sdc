@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Scan enable high: every flop takes its scan input, and the training engine's clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is timed as an input like the others, so that the last shift cycle,
+# the capture cycle and the training engine's clock gate enable are all checked
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -11,7 +11,7 @@ set prefix $build_dir/reports/5_1_grt
 # refuses a checkpoint with overflow.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grt_adjustment
 pin_access
-tee -variable route_log {global_route -congestion_report_file ${prefix}_congestion.rpt -allow_congestion -verbose}
+tee -variable route_log [list global_route -congestion_report_file ${prefix}_congestion.rpt -allow_congestion -verbose]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
   error "no overflow total in the global route's report"
 }
@@ -32,7 +32,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
   detailed_placement
-  tee -variable route_log {global_route -end_incremental -congestion_report_file ${prefix}_congestion_repaired.rpt -verbose}
+  tee -variable route_log [list global_route -end_incremental -congestion_report_file ${prefix}_congestion_repaired.rpt -verbose]
   if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> repaired_overflow]} {
     set overflow $repaired_overflow
   }
