@@ -290,5 +290,78 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# CLOCK ENTRY
+# The clock pin drives one buffer, fixed in the top row under the pin, and the tree
+# is built from that buffer's output. Without it the pin drove 154 um of wire to the
+# tree's root buffers. The buffer is dont_touch, so that the removal of synthesis
+# buffers and every repair leave it alone.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set entry_master [[ord::get_db] findMaster $clock_entry_buffer]
+set entry_width [$entry_master getWidth]
+
+set top_row ""
+foreach row [$block getRows] {
+  if {$top_row eq "" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} {
+    set top_row $row
+  }
+}
+set row_box [$top_row getBBox]
+set site [$top_row getSpacing]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax]} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+proc row_site_free {x0 x1} {
+  global taken row_box
+  if {$x0 < [$row_box xMin] || $x1 > [$row_box xMax]} {
+    return 0
+  }
+  foreach span $taken {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+set ideal [expr {([$pin_box xMin] + [$pin_box xMax] - $entry_width) / 2 - [$row_box xMin]}]
+set entry_x ""
+for {set step 0} {$step < 100 && $entry_x eq ""} {incr step} {
+  foreach offset [list $step [expr {-$step}]] {
+    set x [expr {[$row_box xMin] + $site * (round(double($ideal) / $site) + $offset)}]
+    if {[row_site_free $x [expr {$x + $entry_width}]]} {
+      set entry_x $x
+      break
+    }
+  }
+}
+if {$entry_x eq ""} {
+  error "no free site for the clock entry buffer under the clock pin"
+}
+
+set entry [odb::dbInst_create $block $entry_master clkbuf_entry]
+set tree_net [odb::dbNet_create $block core_clk_tree]
+$tree_net setSigType CLOCK
+$clock_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+[$entry findITerm A] connect $clock_net
+[$entry findITerm Y] connect $tree_net
+$entry setOrient [$top_row getOrient]
+$entry setLocation $entry_x [$row_box yMin]
+$entry setPlacementStatus FIRM
+$entry setDoNotTouch 1
+puts [format "Clock entry: %s at (%.3f, %.3f), %.3f um from the clock pin" $clock_entry_buffer \
+  [ord::dbu_to_microns $entry_x] [ord::dbu_to_microns [$row_box yMin]] \
+  [ord::dbu_to_microns [expr {abs($entry_x + $entry_width / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) \
+    + [$pin_box yMin] - [$row_box yMax]}]]]
+
 # CHECKPOINT
 write_checkpoint 2_1_floorplan.odb

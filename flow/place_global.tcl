@@ -9,6 +9,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Synthesis buffers go; repair buffers the nets again once cells are placed.
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+if {[[ord::get_db_block] findInst clkbuf_entry] eq "NULL"} {
+  error "the clock entry buffer did not survive the removal of buffers"
+}
 
 # PORT REGISTERS
 # The DAC and feedback registers sit against the south edge, because the south

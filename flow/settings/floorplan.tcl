@@ -36,6 +36,9 @@ set pin_pitch_north 0.960
 set pin_pitch_south 0.960
 set pin_pitch_chain 0.384
 
+# Clock entry buffer, the root of the tree
+set clock_entry_buffer BUFx12_ASAP7_75t_SL
+
 # Taps and scan chains
 set tap_distance 25
 set scan_chain_count 8
