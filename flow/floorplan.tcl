@@ -293,8 +293,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # CLOCK ENTRY
 # The clock pin drives one buffer, fixed in the top row under the pin, and the tree
 # is built from that buffer's output. Without it the pin drove 154 um of wire to the
-# tree's root buffers. The buffer is dont_touch, so that the removal of synthesis
-# buffers and every repair leave it alone.
+# tree's root buffers.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
@@ -357,7 +356,6 @@ foreach iterm [$clock_net getITerms] {
 $entry setOrient [$top_row getOrient]
 $entry setLocation $entry_x [$row_box yMin]
 $entry setPlacementStatus FIRM
-$entry setDoNotTouch 1
 puts [format "Clock entry: %s at (%.3f, %.3f), %.3f um from the clock pin" $clock_entry_buffer \
   [ord::dbu_to_microns $entry_x] [ord::dbu_to_microns [$row_box yMin]] \
   [ord::dbu_to_microns [expr {abs($entry_x + $entry_width / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) \

@@ -6,7 +6,14 @@ restrict_cells {L}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # PORT BUFFERS
-# Synthesis buffers go; repair buffers the nets again once cells are placed.
+# Synthesis buffers go; repair buffers the nets again once cells are placed. The
+# clock entry buffer is dont_touch from here on, so that neither this nor any
+# repair takes it. Supplies are connected first, since global_connect skips it then.
+set entry [[ord::get_db_block] findInst clkbuf_entry]
+if {$entry eq "NULL"} {
+  error "the floorplan has no clock entry buffer"
+}
+$entry setDoNotTouch 1
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 if {[[ord::get_db_block] findInst clkbuf_entry] eq "NULL"} {
