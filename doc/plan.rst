@@ -275,6 +275,26 @@ buffers (``BUFx12_ASAP7_75t_SL``), since with LVT buffers the registers' mean ar
 Each SRAM gets a leaf buffer of its own on the register tree, so that no separate macro tree clocks it early
 (``runs/clock_tree.rst``).
 
+The clock pin drives a single entry buffer (``clkbuf_entry``, a ``BUFx12_ASAP7_75t_SL``), which the floorplan
+places in the top row under the pin and fixes there. Every clock load hangs on its output, so the tree builder
+roots the tree at the buffer and balances from there, and the pin sees one buffer input. Until release 1.0 the
+pin drove 154 um of wire to the tree's two root buffers. That is 23.3 fF at SS, which the constraints' port
+driver (a ``BUFx2``) charged in 95 ps with a 189 ps slew at the pin, nearly a third of the 320.6 ps insertion
+delay. A Liberty model can only lump such a load at the pin, so the models' clock latency came out up to 12.5 ps
+late. With the entry buffer we expect the following at SS:
+
+============================  ===================  ======================================================
+figure                        route-05             expected with the entry buffer
+============================  ===================  ======================================================
+clock pin capacitance         23.3 fF              about 1.6 fF (1.2 fF buffer input, 2 um of wire)
+slew at the pin               189 ps               about 20 ps
+pin to first root buffer      136 ps               about 75 ps (15 ps to the pin, 30 ps entry buffer,
+                                                   30 ps root buffer with a sharp input)
+insertion delay               320.6 ps             about 260 ps
+============================  ===================  ======================================================
+
+The measured figures are in ``runs/clock_entry.rst``.
+
 North and south pins are on M5, west and east pins on M4, and each east pin has the offset, layer and width of
 its west twin. Signals use M1 to M7. M8 and M9 belong to the chip grid.
 
