@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] views_libraries.tcl]
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count $thread_count
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set views_dir $::env(VIEWS_DIR)
 
 # LIBRARIES
@@ -13,15 +14,17 @@ read_db $::env(FINAL_ODB)
 read_spef $views_dir/dpd_$corner.spef
 
 # VIEW CONSTRAINTS
-# The functional constraints without port drivers and loads, and with each driver's
+# The mode's constraints without port drivers and loads, and with each driver's
 # slew as an input transition. write_timing_model counts a port's driving cell into
 # every arc from that port, so the top would add its own driver a second time (on
 # core_clk, to every clock-to-output arc and to the clock latency). The port loads,
 # which it sets aside itself, would stay in the reduced parasitics and count twice in
-# the output tables. One model serves both modes: each scan flop's checks on D and SI
-# include an unconditional one, which OpenSTA times whatever scan_en holds, so the
-# shift constraints give the same arcs.
-set mode_sdc [open constraints/func.sdc]
+# the output tables. The model is written in mode func, where scan_en is held at 0.
+# Mode shift times scan_en, and only its arcs are taken from that mode's model
+# (scripts/views_liberty.py). Each scan flop's checks on D and SI include an
+# unconditional one, which OpenSTA times whatever scan_en holds, so the other ports'
+# arcs are the same in both modes.
+set mode_sdc [open constraints/$mode.sdc]
 set kept {}
 set dropped 0
 foreach line [split [read $mode_sdc] \n] {
@@ -33,9 +36,9 @@ foreach line [split [read $mode_sdc] \n] {
 }
 close $mode_sdc
 if {!$dropped} {
-  error "constraints/func.sdc sets no port driver or load, so the input slews have no source"
+  error "constraints/$mode.sdc sets no port driver or load, so the input slews have no source"
 }
-set view_sdc $views_dir/work/dpd_${corner}_view.sdc
+set view_sdc $views_dir/work/dpd_${corner}_${mode}_view.sdc
 set view [open $view_sdc w]
 puts $view [join $kept \n]
 puts $view "source $views_dir/work/dpd_${corner}_input_slews.sdc"
@@ -44,7 +47,10 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # MODEL
-write_timing_model -library_name dpd_$corner -cell_name dpd $views_dir/work/dpd_${corner}_model.lib
+write_timing_model -library_name dpd_$corner -cell_name dpd $views_dir/work/dpd_${corner}_${mode}_model.lib
+if {$mode ne "func"} {
+  exit
+}
 
 # EARLIEST CLOCK TO OUTPUT
 # write_timing_model keeps only the latest clock-to-output. The earliest, measured

@@ -39,19 +39,30 @@ $(VIEWS_DIR)/dpd_%.spef $(VIEWS_DIR)/work/dpd_%_input_slews.sdc: $(FINAL_ODB) fl
 	  || { tail -n 20 $(VIEWS_LOGS)/parasitics_$*.log; exit 1; }; \
 	  echo "views: $* parasitics took $$((SECONDS - start)) s"
 
-# Timing model, one session a corner
-$(VIEWS_DIR)/work/dpd_%_model.lib $(VIEWS_DIR)/work/dpd_%_outputs.txt: $(VIEWS_DIR)/dpd_%.spef \
+# Timing model, one session a corner and mode. Mode shift gives only the arcs of
+# scan_en, which mode func holds at 0.
+$(VIEWS_DIR)/work/dpd_%_func_model.lib $(VIEWS_DIR)/work/dpd_%_outputs.txt: $(VIEWS_DIR)/dpd_%.spef \
     $(VIEWS_DIR)/work/dpd_%_input_slews.sdc flow/views_model.tcl $(VIEW_LIBERTY) constraints/func.sdc
-	@echo "views: $* timing model, log $(VIEWS_LOGS)/model_$*.log"
-	@start=$$SECONDS; CORNER=$* $(VIEWS_OPENROAD) flow/views_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
-	  || { tail -n 20 $(VIEWS_LOGS)/model_$*.log; exit 1; }; \
-	  echo "views: $* timing model took $$((SECONDS - start)) s"
+	@echo "views: $* timing model of mode func, log $(VIEWS_LOGS)/model_$*_func.log"
+	@start=$$SECONDS; CORNER=$* MODE=func $(VIEWS_OPENROAD) flow/views_model.tcl > $(VIEWS_LOGS)/model_$*_func.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/model_$*_func.log; exit 1; }; \
+	  echo "views: $* timing model of mode func took $$((SECONDS - start)) s"
+
+$(VIEWS_DIR)/work/dpd_%_shift_model.lib: $(VIEWS_DIR)/dpd_%.spef \
+    $(VIEWS_DIR)/work/dpd_%_input_slews.sdc flow/views_model.tcl $(VIEW_LIBERTY) constraints/shift.sdc
+	@echo "views: $* timing model of mode shift, log $(VIEWS_LOGS)/model_$*_shift.log"
+	@start=$$SECONDS; CORNER=$* MODE=shift $(VIEWS_OPENROAD) flow/views_model.tcl > $(VIEWS_LOGS)/model_$*_shift.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/model_$*_shift.log; exit 1; }; \
+	  echo "views: $* timing model of mode shift took $$((SECONDS - start)) s"
 
 # Kept for inspection
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_DIR)/work/dpd_$(corner)_,input_slews.sdc model.lib outputs.txt))
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_DIR)/work/dpd_$(corner)_,input_slews.sdc \
+  func_model.lib shift_model.lib outputs.txt))
 
-$(VIEWS_DIR)/dpd_%.lib: $(VIEWS_DIR)/work/dpd_%_model.lib $(VIEWS_DIR)/work/dpd_%_outputs.txt scripts/views_liberty.py
-	@python3 scripts/views_liberty.py --corner $* --model $< --outputs $(VIEWS_DIR)/work/dpd_$*_outputs.txt --out $@
+$(VIEWS_DIR)/dpd_%.lib: $(VIEWS_DIR)/work/dpd_%_func_model.lib $(VIEWS_DIR)/work/dpd_%_shift_model.lib \
+    $(VIEWS_DIR)/work/dpd_%_outputs.txt scripts/views_liberty.py
+	@python3 scripts/views_liberty.py --corner $* --model $< --shift-model $(word 2,$^) \
+	  --outputs $(VIEWS_DIR)/work/dpd_$*_outputs.txt --out $@
 
 # Each mode's constraints as the routed database holds them
 $(VIEWS_DIR)/dpd_%.sdc: constraints/%.sdc $(VIEWS_DIR)/dpd_ss.spef $(VIEWS_DIR)/dpd_ff.spef flow/views_sdc.tcl flow/common.tcl
@@ -74,8 +85,9 @@ check-models: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEW_CORNERS:%=$(VIEWS_D
 	THREADS=$(THREADS) python3 scripts/check_models.py --views $(VIEWS_DIR) --out $(CHECKS)/models || status=1; \
 	exit $$status
 
-# The checks must fail on a model with one setup arc moved by 15 ps and on a LEF
-# whose east pins are moved, put on another layer, widened and left out
+# The checks must fail on a LEF whose east pins are moved, put on another layer,
+# widened and left out, on a model with one setup arc moved 15 ps later, and on a
+# model with the hold arc of scan_en, which only mode shift times, 15 ps earlier
 test-models: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_ss.spef $(VIEWS_DIR)/dpd_ss.lib
 	@mkdir -p $(CHECKS)/models_bad
 	@python3 tests/cases/models_bad/bad_lef.py --lef $(VIEWS_DIR)/dpd.lef --out $(CHECKS)/models_bad/dpd.lef
@@ -97,3 +109,14 @@ test-models: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_ss.spef $(
 	  && grep -q "^FAIL ss: worst difference .* at setup cfg_in_data\[3\] rise" $(CHECKS)/test_models.log \
 	  || { cat $(CHECKS)/test_models.log; echo "test-models: no failure naming the moved setup arc"; exit 1; }
 	@echo "test-models: the bad model fails as expected"
+	@python3 tests/cases/models_bad/bad_model.py --model $(VIEWS_DIR)/dpd_ss.lib --pin scan_en --check hold \
+	  --shift-ps -15 --out $(CHECKS)/models_bad/dpd_ss_scan_en.lib
+	@if THREADS=$(THREADS) python3 scripts/check_models.py --views $(VIEWS_DIR) --corners ss \
+	    --model ss=$(CHECKS)/models_bad/dpd_ss_scan_en.lib --out $(CHECKS)/models_bad_scan_en \
+	    > $(CHECKS)/test_models_scan_en.log 2>&1; then \
+	  cat $(CHECKS)/test_models_scan_en.log; echo "test-models: the bad scan_en model passed"; exit 1; \
+	fi
+	@grep -q "^FAIL ss: hold scan_en rise (shift) is .* ps apart" $(CHECKS)/test_models_scan_en.log \
+	  && grep -q "^FAIL ss: worst difference .* at hold scan_en rise (shift)" $(CHECKS)/test_models_scan_en.log \
+	  || { cat $(CHECKS)/test_models_scan_en.log; echo "test-models: no failure naming the moved scan_en arc"; exit 1; }
+	@echo "test-models: the bad scan_en model fails as expected"

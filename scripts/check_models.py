@@ -16,7 +16,11 @@ KINDS = {
     "output_min": "earliest clock-to-output",
     "latency_min": "clock latency min",
     "latency_max": "clock latency max",
+    "slew_min": "clock slew min",
+    "slew_max": "clock slew max",
 }
+# The port driver's slew at the clock pin, kept to time the port arcs from the pin
+SLEWS = ("slew_min", "slew_max")
 MEASURE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_models.tcl")
 
 
@@ -86,6 +90,8 @@ def compare(corner, macro, model):
     failures = []
     worst = None
     for key in sorted(set(macro) | set(model)):
+        if key[1] in SLEWS:
+            continue
         if key not in model:
             failures.append(f"FAIL {corner}: {describe(key)} is missing from the model (macro {macro[key][0]:.1f} ps)")
             continue
@@ -101,6 +107,17 @@ def compare(corner, macro, model):
         if worst is None or abs(difference) > abs(worst[1]):
             worst = (key, difference)
     return failures, worst
+
+
+def clock_slews(figures):
+    keys = [("func", kind, "core_clk", rf) for rf in ("rise", "fall") for kind in SLEWS]
+    if any(key not in figures for key in keys):
+        raise RuntimeError("the routed macro's measurement gives no clock slew at the pin")
+    return " ".join(f"{figures[key][0]:.3f}" for key in keys)
+
+
+def slew_text(figures):
+    return " / ".join(f"{figures[('func', 'slew_max', 'core_clk', rf)][0]:.1f}" for rf in ("rise", "fall"))
 
 
 def latency_text(figures):
@@ -136,10 +153,17 @@ def main():
                     raise RuntimeError(f"{path} does not exist")
             wrapper = os.path.join(args.out, f"dpd_{corner}_wrapper.v")
             write_wrapper(models[corner], wrapper)
-            model = measure("model", corner, {"MODEL": models[corner], "WRAPPER": wrapper, "SDC": args.sdc},
-                            os.path.join(args.out, f"model_{corner}.txt"), os.path.join(args.out, f"model_{corner}.log"))
-            macro = measure("macro", corner, {"NETLIST": netlist, "SPEF": spef, "SDC": args.sdc},
+            design = {"NETLIST": netlist, "SPEF": spef, "SDC": args.sdc}
+            clock = measure("macro", corner, dict(design, STEPS="latency"),
+                            os.path.join(args.out, f"macro_{corner}_clock.txt"),
+                            os.path.join(args.out, f"macro_{corner}_clock.log"))
+            slews = clock_slews(clock)
+            macro = measure("macro", corner, dict(design, STEPS="arcs", CLOCK_SLEWS=slews),
                             os.path.join(args.out, f"macro_{corner}.txt"), os.path.join(args.out, f"macro_{corner}.log"))
+            macro.update(clock)
+            model = measure("model", corner, {"MODEL": models[corner], "WRAPPER": wrapper, "SDC": args.sdc,
+                                              "STEPS": "arcs latency", "CLOCK_SLEWS": slews},
+                            os.path.join(args.out, f"model_{corner}.txt"), os.path.join(args.out, f"model_{corner}.log"))
         except RuntimeError as error:
             print(f"FAIL {corner}: {error}", flush=True)
             failed += 1
@@ -149,11 +173,14 @@ def main():
         for line in failures:
             print(line)
         estimates = sorted(describe(key) for key, figure in macro.items() if figure[1])
+        compared = sum(1 for key in macro if key[1] not in SLEWS)
         key, difference = worst
         print(f"{'FAIL' if failures else 'PASS'} {corner}: worst difference {difference:+.1f} ps at {describe(key)}, "
-              f"{len(failures)} of {len(macro)} figures beyond {LIMIT_PS:.0f} ps; clock latency min / max "
+              f"{len(failures)} of {compared} figures beyond {LIMIT_PS:.0f} ps; clock latency min / max "
               f"{latency_text(model)} ps in the model, {latency_text(macro)} ps at the routed macro; "
               f"{time.time() - started:.0f} s", flush=True)
+        print(f"INFO {corner}: port arcs timed from core_clk at the pin with the port driver's slew there, "
+              f"rise / fall {slew_text(macro)} ps at the routed macro ({slew_text(model)} ps into the model's pin)")
         if estimates:
             print(f"INFO {corner}: {len(estimates)} figures rest on the SRAMs' typical Liberty and are estimates "
                   f"(marked *): {', '.join(estimates)}")

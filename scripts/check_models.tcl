@@ -3,7 +3,7 @@ foreach {name default} {BUILD_DIR build/dpd THREADS 4} {
     set ::env($name) $default
   }
 }
-foreach name {SIDE CORNER SDC TABLE} {
+foreach name {SIDE CORNER SDC TABLE STEPS} {
   if {![info exists ::env($name)]} {
     puts "MODEL MEASUREMENT FAILED: $name is not set"
     exit 1
@@ -15,6 +15,7 @@ source [file join [file dirname [info script]] .. flow views_libraries.tcl]
 suppress_msg 1212
 sta::set_thread_count $::env(THREADS)
 set side $::env(SIDE)
+set steps $::env(STEPS)
 set tag [dict get {ss SS tt TT ff FF} $::env(CORNER)]
 
 # DESIGN
@@ -37,7 +38,7 @@ if {$side eq "macro"} {
 # PORT DRIVERS AND LOADS
 # Taken from the mode's own constraints, so that both sides see the same driver and load
 set units_set 0
-set drivers_set 0
+set drivers {}
 set loads_set 0
 set sdc [open $::env(SDC)]
 foreach line [split [read $sdc] \n] {
@@ -47,8 +48,11 @@ foreach line [split [read $sdc] \n] {
       incr units_set
     }
     "set_driving_cell *" {
-      eval $line
-      incr drivers_set
+      if {![regexp {^(set_driving_cell .*) (\[.*\])\s*$} $line -> command objects]} {
+        puts "MODEL MEASUREMENT FAILED: cannot read the ports of '$line'"
+        exit 1
+      }
+      lappend drivers $command $objects
     }
     "set_load *" {
       eval $line
@@ -57,7 +61,7 @@ foreach line [split [read $sdc] \n] {
   }
 }
 close $sdc
-if {!$units_set || !$drivers_set || !$loads_set} {
+if {!$units_set || ![llength $drivers] || !$loads_set} {
   puts "MODEL MEASUREMENT FAILED: $::env(SDC) gives no set_units, set_driving_cell or set_load line"
   exit 1
 }
@@ -70,6 +74,22 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 set_propagated_clock [get_clocks core_clk]
 set_input_delay 0 -clock core_clk [all_inputs -no_clocks]
 set_output_delay 0 -clock core_clk [all_outputs]
+
+# The constraints' drivers on the data inputs or on the clock port alone
+proc drive {which} {
+  foreach {command objects} $::drivers {
+    set ports {}
+    foreach port [uplevel #0 [list subst $objects]] {
+      if {([get_full_name $port] eq "core_clk") == ($which eq "clock")} {
+        lappend ports $port
+      }
+    }
+    if {[llength $ports]} {
+      eval $command [list $ports]
+    }
+  }
+}
+drive data
 # Port loads set after the SPEF count only once it is read again
 if {$side eq "macro"} {
   read_spef $::env(SPEF)
@@ -99,117 +119,148 @@ proc record {mode kind port rf value estimate where} {
   puts $::table [format "%s %s %s %s %.3f %d %s" $mode $kind $port $rf $value $estimate $where]
 }
 
-# PORT ARCS
-# Setup and hold at each input, any path from an input through to an output, and the
-# earliest and latest clock-to-output at each output, for both transitions and in
-# both modes
-foreach {mode scan_enable} {func 0 shift 1} {
-  set_case_analysis $scan_enable [get_ports scan_en]
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach rf {rise fall} {
-      foreach {kind delay} {setup max hold min} {
-        set worst ""
-        foreach end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1] {
-          # Top-level pins, the outputs, have no hierarchy in their names
-          if {[string first / [get_full_name [get_property $end endpoint]]] < 0} {
+# CLOCK AT THE PIN
+# Port arcs are timed from core_clk at the pin, as a ramp with the slew that the port
+# driver gives there on the routed macro, which is how the model is written. Through
+# the driver, every arc would also carry the driver's delay into the pin, which is
+# longer into the model's lumped pin load than into the macro's own net and shifts
+# every clocked arc alike. That difference is measured once, as clock latency.
+if {"arcs" in $steps} {
+  if {![info exists ::env(CLOCK_SLEWS)] || [llength $::env(CLOCK_SLEWS)] != 4} {
+    puts "MODEL MEASUREMENT FAILED: CLOCK_SLEWS gives no rise and fall slews, min and max"
+    exit 1
+  }
+  foreach {rf min_max} {rise min rise max fall min fall max} slew $::env(CLOCK_SLEWS) {
+    set_input_transition -$rf -$min_max $slew [get_ports core_clk]
+  }
+
+  # PORT ARCS
+  # Setup and hold at each input, any path from an input through to an output, and the
+  # earliest and latest clock-to-output at each output, for both transitions and in
+  # both modes. Mode func holds scan_en at 0, and mode shift times it like any input.
+  foreach {mode scan_enable} {func 0 shift free} {
+    if {$scan_enable eq "free"} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis $scan_enable [get_ports scan_en]
+    }
+    foreach port [all_inputs -no_clocks] {
+      set name [get_full_name $port]
+      foreach rf {rise fall} {
+        foreach {kind delay} {setup max hold min} {
+          set worst ""
+          foreach end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1] {
+            # Top-level pins, the outputs, have no hierarchy in their names
+            if {[string first / [get_full_name [get_property $end endpoint]]] < 0} {
+              continue
+            }
+            if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+              set worst $end
+            }
+          }
+          if {$worst eq ""} {
             continue
           }
-          if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
-            set worst $end
+          set slack [get_property $worst slack]
+          set value [expr {$kind eq "setup" ? $period - $slack : -$slack}]
+          record $mode $kind $name $rf $value [on_sram [path_pins $worst]] [get_full_name [get_property $worst endpoint]]
+        }
+        foreach {kind delay} {through_max max through_min min} {
+          set ends [find_timing_paths -${rf}_from $port -to [all_outputs] -path_delay $delay]
+          if {![llength $ends]} {
+            continue
           }
+          set end [lindex $ends 0]
+          set slack [get_property $end slack]
+          set value [expr {$kind eq "through_max" ? $period - $slack : $slack}]
+          record $mode $kind $name $rf $value [on_sram [path_pins $end]] [get_full_name [get_property $end endpoint]]
         }
-        if {$worst eq ""} {
-          continue
-        }
-        set slack [get_property $worst slack]
-        set value [expr {$kind eq "setup" ? $period - $slack : -$slack}]
-        record $mode $kind $name $rf $value [on_sram [path_pins $worst]] [get_full_name [get_property $worst endpoint]]
-      }
-      foreach {kind delay} {through_max max through_min min} {
-        set ends [find_timing_paths -${rf}_from $port -to [all_outputs] -path_delay $delay]
-        if {![llength $ends]} {
-          continue
-        }
-        set end [lindex $ends 0]
-        set slack [get_property $end slack]
-        set value [expr {$kind eq "through_max" ? $period - $slack : $slack}]
-        record $mode $kind $name $rf $value [on_sram [path_pins $end]] [get_full_name [get_property $end endpoint]]
       }
     }
-  }
-  foreach port [all_outputs] {
-    set name [get_full_name $port]
-    foreach rf {rise fall} {
-      foreach {kind delay} {output_max max output_min min} {
-        set ends [find_timing_paths -${rf}_to $port -path_delay $delay]
-        if {![llength $ends]} {
-          continue
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      foreach rf {rise fall} {
+        foreach {kind delay} {output_max max output_min min} {
+          set ends [find_timing_paths -${rf}_to $port -path_delay $delay]
+          if {![llength $ends]} {
+            continue
+          }
+          set end [lindex $ends 0]
+          set slack [get_property $end slack]
+          set value [expr {$kind eq "output_max" ? $period - $slack : $slack}]
+          record $mode $kind $name $rf $value [on_sram [path_pins $end]] [get_full_name [get_property $end startpoint]]
         }
-        set end [lindex $ends 0]
-        set slack [get_property $end slack]
-        set value [expr {$kind eq "output_max" ? $period - $slack : $slack}]
-        record $mode $kind $name $rf $value [on_sram [path_pins $end]] [get_full_name [get_property $end startpoint]]
       }
     }
   }
 }
 
 # CLOCK LATENCY
-# Measured in mode func only: in mode shift the training engine's clock gate has SE
-# held at 1, which OpenSTA takes to stop the clock, so its registers would drop out.
-set_case_analysis 0 [get_ports scan_en]
-sta::worst_slack_cmd max
-if {$side eq "macro"} {
-  set sinks [all_registers -edge_triggered -clock_pins]
-  foreach cell [get_cells *] {
-    if {[get_property [get_lib_cells -of_objects $cell] name] in $sram_masters} {
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin is_clock]} {
-          lappend sinks $pin
+# From the clock source through the port driver, in mode func. The driver's slew at
+# the pin is kept for the port arcs.
+if {"latency" in $steps} {
+  drive clock
+  if {$side eq "macro"} {
+    read_spef $::env(SPEF)
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  sta::worst_slack_cmd max
+  foreach rf {rise fall} {
+    foreach min_max {min max} {
+      record func slew_$min_max core_clk $rf [get_property [get_ports core_clk] slew_${min_max}_$rf] 0 core_clk
+    }
+  }
+  if {$side eq "macro"} {
+    set sinks [all_registers -edge_triggered -clock_pins]
+    foreach cell [get_cells *] {
+      if {[get_property [get_lib_cells -of_objects $cell] name] in $sram_masters} {
+        foreach pin [get_pins -of_objects $cell] {
+          if {[get_property $pin is_clock]} {
+            lappend sinks $pin
+          }
         }
       }
     }
-  }
-  foreach rf {rise fall} {
-    set low ""
-    set high ""
-    foreach pin $sinks {
-      set vertex [lindex [$pin vertices] 0]
-      set early [sta::vertex_worst_arrival_path_rf $vertex $rf min]
-      set late [sta::vertex_worst_arrival_path_rf $vertex $rf max]
-      if {$early eq "NULL" || $late eq "NULL"} {
-        continue
+    foreach rf {rise fall} {
+      set low ""
+      set high ""
+      foreach pin $sinks {
+        set vertex [lindex [$pin vertices] 0]
+        set early [sta::vertex_worst_arrival_path_rf $vertex $rf min]
+        set late [sta::vertex_worst_arrival_path_rf $vertex $rf max]
+        if {$early eq "NULL" || $late eq "NULL"} {
+          continue
+        }
+        set early [expr {[sta::time_sta_ui [$early arrival]] - ($rf eq "fall" ? $period / 2 : 0)}]
+        set late [expr {[sta::time_sta_ui [$late arrival]] - ($rf eq "fall" ? $period / 2 : 0)}]
+        if {$low eq "" || $early < [lindex $low 0]} {
+          set low [list $early $pin]
+        }
+        if {$high eq "" || $late > [lindex $high 0]} {
+          set high [list $late $pin]
+        }
       }
-      set early [expr {[sta::time_sta_ui [$early arrival]] - ($rf eq "fall" ? $period / 2 : 0)}]
-      set late [expr {[sta::time_sta_ui [$late arrival]] - ($rf eq "fall" ? $period / 2 : 0)}]
-      if {$low eq "" || $early < [lindex $low 0]} {
-        set low [list $early $pin]
+      if {$low eq ""} {
+        puts "MODEL MEASUREMENT FAILED: no clock arrival at any register or SRAM clock pin"
+        exit 1
       }
-      if {$high eq "" || $late > [lindex $high 0]} {
-        set high [list $late $pin]
+      record func latency_min core_clk $rf [lindex $low 0] [on_sram [lindex $low 1]] [get_full_name [lindex $low 1]]
+      record func latency_max core_clk $rf [lindex $high 0] [on_sram [lindex $high 1]] [get_full_name [lindex $high 1]]
+    }
+  } else {
+    # The model's latency: the top's arrival at its clock pin plus its clock tree paths
+    sta::redirect_string_begin
+    report_clock_latency -clocks core_clk -include_internal_latency -digits 4
+    set text [sta::redirect_string_end]
+    foreach rf {rise fall} {
+      if {![regexp "$rf -> $rf\n.*?\n *(\[-0-9.\]+) +(\[-0-9.\]+) latency\n" $text -> low high]} {
+        puts $text
+        puts "MODEL MEASUREMENT FAILED: report_clock_latency gives no $rf latency"
+        exit 1
       }
+      record func latency_min core_clk $rf $low 0 clock_tree_path
+      record func latency_max core_clk $rf $high 0 clock_tree_path
     }
-    if {$low eq ""} {
-      puts "MODEL MEASUREMENT FAILED: no clock arrival at any register or SRAM clock pin"
-      exit 1
-    }
-    record func latency_min core_clk $rf [lindex $low 0] [on_sram [lindex $low 1]] [get_full_name [lindex $low 1]]
-    record func latency_max core_clk $rf [lindex $high 0] [on_sram [lindex $high 1]] [get_full_name [lindex $high 1]]
-  }
-} else {
-  # The model's latency: the top's arrival at its clock pin plus its clock tree paths
-  sta::redirect_string_begin
-  report_clock_latency -clocks core_clk -include_internal_latency -digits 4
-  set text [sta::redirect_string_end]
-  foreach rf {rise fall} {
-    if {![regexp "$rf -> $rf\n.*?\n *(\[-0-9.\]+) +(\[-0-9.\]+) latency\n" $text -> low high]} {
-      puts $text
-      puts "MODEL MEASUREMENT FAILED: report_clock_latency gives no $rf latency"
-      exit 1
-    }
-    record func latency_min core_clk $rf $low 0 clock_tree_path
-    record func latency_max core_clk $rf $high 0 clock_tree_path
   }
 }
 close $table

@@ -3,6 +3,8 @@ import re
 import sys
 
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
+# Held at 0 in mode func, so its arcs come from the model of mode shift
+SHIFT_PORTS = ("scan_en",)
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);)$')
 
 
@@ -32,6 +34,35 @@ def group_end(lines, start):
         if depth == 0:
             return index
     fail(f"group at line {start + 1} is not closed")
+
+
+# SHIFT ARCS
+# A port's setup and hold arcs against core_clk, from the model of mode shift
+def shift_arcs(lines, port, path):
+    opened = [index for index, line in enumerate(lines) if line.strip() == f'pin("{port}") {{']
+    if len(opened) != 1:
+        fail(f"{path} has no pin {port}")
+    end = group_end(lines, opened[0])
+    arcs = []
+    index = opened[0] + 1
+    while index < end:
+        if re.match(r"\s*timing\(\) \{$", lines[index]):
+            last = group_end(lines, index)
+            arcs.append(lines[index:last + 1])
+            index = last + 1
+        else:
+            index += 1
+    kinds = set()
+    for arc in arcs:
+        text = "\n".join(arc)
+        kind = re.search(r"timing_type : (\w+);", text)
+        if not kind or kind.group(1) not in ("setup_rising", "hold_rising") or 'related_pin : "core_clk";' not in text:
+            fail(f"{path}: {port} has an arc other than setup or hold on core_clk")
+        kinds.add(kind.group(1))
+        arc[0] = arc[0].replace("timing() {", "timing() { /* mode shift */")
+    if kinds != {"setup_rising", "hold_rising"}:
+        fail(f"{path}: {port} has no setup or no hold arc")
+    return [line for arc in arcs for line in arc]
 
 
 # EARLIEST ARC
@@ -64,7 +95,8 @@ def earliest_arc(group, port, spreads):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
-    parser.add_argument("--model", required=True, help="write_timing_model output")
+    parser.add_argument("--model", required=True, help="write_timing_model output, mode func")
+    parser.add_argument("--shift-model", required=True, help="write_timing_model output, mode shift")
     parser.add_argument("--outputs", required=True, help="latest and earliest arrival at each output")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -72,6 +104,9 @@ def main():
     with open(args.model) as model:
         lines = model.read().split("\n")
     spreads = read_spreads(args.outputs)
+    with open(args.shift_model) as model:
+        shift_lines = model.read().split("\n")
+    shifted = {port: shift_arcs(shift_lines, port, args.shift_model) for port in SHIFT_PORTS}
     text = "\n".join(lines)
     voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+);", text)
     temperature = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+);", text)
@@ -112,6 +147,13 @@ def main():
         opened = re.match(r'\s*pin\("([^"]+)"\) \{$', line)
         if opened:
             pin = opened.group(1)
+        if opened and pin in shifted:
+            end = group_end(lines, index)
+            if any("timing()" in entry for entry in lines[index:end]):
+                fail(f"{pin} already has arcs in {args.model}")
+            result += lines[index:end] + shifted.pop(pin) + [lines[end]]
+            index = end + 1
+            continue
         if re.match(r"\s*timing\(\) \{$", line) and pin is not None:
             end = group_end(lines, index)
             group = lines[index:end + 1]
@@ -127,6 +169,8 @@ def main():
     missing = sorted({port for port, _ in spreads} - arcs_doubled)
     if missing:
         fail(f"outputs without a clock-to-output arc in {args.model}: {' '.join(missing)}")
+    if shifted:
+        fail(f"no pin {' '.join(shifted)} in {args.model}")
 
     header = [
         "/*",
@@ -138,13 +182,15 @@ def main():
         " * and an earliest clock-to-output arc, the earliest marked sdf_cond \"earliest\" so that",
         " * OpenSTA keeps both. core_clk states the clock latency from the pin as",
         " * min_clock_tree_path and max_clock_tree_path. One set of arcs serves both modes",
-        " * (func, shift). The SRAMs have a typical Liberty only, so figures through them are",
-        " * estimates.",
+        " * (func, shift). scan_en, which mode func holds at 0, has the setup and hold arcs",
+        " * of mode shift. The SRAMs have a typical Liberty only, so figures through them",
+        " * are estimates.",
         " */",
     ]
     with open(args.out, "w") as out:
         out.write("\n".join(header + result))
-    print(f"views_liberty: {args.out} with {len(arcs_doubled)} outputs given an earliest arc")
+    print(f"views_liberty: {args.out} with {len(arcs_doubled)} outputs given an earliest arc and "
+          f"{' '.join(SHIFT_PORTS)} its arcs of mode shift")
 
 
 if __name__ == "__main__":
