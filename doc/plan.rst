@@ -341,6 +341,14 @@ block alone to the abutted pair (flat)       none        -1.2 ps
 - Hold is repaired with 15 ps of margin after the tree and at global route. Extraction took 5.5 ps and the
   abutted pair another 1.2 ps, so about 8 ps should remain at FF in the pair. The specification's signoff
   figure has no margin of its own, and help from the ECO is not counted on.
+- Scan enable is timed by the flow as well, so that its tree to the 6,522 scan flops and the clock gate gets
+  hold repair. The flow reads the functional clock, so ``constraints/flow.sdc`` keeps the north budget of
+  500 ps outside and gives paths from ``scan_en`` six cycles for setup and the launch edge for hold. Any
+  setup that the flow meets is met in sign-off's shift mode as well: the flow leaves 6 x 1,000 - 500 =
+  5,500 ps inside, and shift leaves 10,000 - 4,000 = 6,000 ps, with the same clock tree, uncertainty and
+  derates. The hold check is the one that shift makes (launch edge, 0 ps outside, 8 ps uncertainty), and
+  in func sign-off holds ``scan_en`` at 0. Timed at 1 GHz without the exception, the buffered net missed setup
+  by 205 ps after the tree, which the test mode does not need.
 - The ECO repairs on extracted parasitics, so it allows only for the pair: 2 ps of setup and 4 ps of hold.
   It runs on every routed database, acts only when a path or a slew, capacitance or fanout limit is
   violated, and then repairs to those margins. Its detailed route on a routed database is not clean in
