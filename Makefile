@@ -290,10 +290,11 @@ ci:
 
 # SIGN-OFF
 # The whole flow from a clean build folder to the GDS, sign-off, and our own
-# checks on the final netlist; every part runs, and any failure fails the target.
+# checks on the final netlist, each with the test that shows it failing on a bad
+# input; every part runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/dpd
-SIGNOFF_CHECKS ?= check-power-sources check-layout-final check-targets check-abutted check-row check-models test-models \
-  check-fourstate check-scan
+SIGNOFF_CHECKS ?= check-power-sources test-power-sources check-layout-final test-check check-targets test-targets \
+  check-abutted test-abutted check-row test-row check-models test-models check-fourstate test-fourstate check-scan test-scan
 signoff:
 	@test "$(BUILD_DIR)" = build/dpd || { echo "signoff: signoff/dpd.toml reads build/dpd, not $(BUILD_DIR)"; exit 1; }
 	rm -rf $(BUILD_DIR)

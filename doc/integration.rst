@@ -18,25 +18,22 @@ Placement and abutment
 Clock, strobe and reset
 -----------------------
 
-- ``core_clk`` enters at the north centre. The chip balances the four instances' clock pins, so that each
-  instance's own insertion delay is the only difference between them. The Liberty models state that delay as
-  the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-05``, measured
-  from the clock edge through the constraints' port driver (``make check-models``):
+- ``core_clk`` enters at the north centre, where it drives one buffer (``clkbuf_entry``) placed under the
+  pin, so the pin carries 1.4 fF of its own. The chip balances the four instances' clock pins, so that
+  each instance's own insertion delay is the only difference between them. The Liberty models state that
+  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-07``,
+  measured from the clock edge through the constraints' port driver (``make check-models``):
 
-  ======  =============================  =============================
-  corner  model, min / max               routed macro, min / max
-  ======  =============================  =============================
-  SS      270.9 / 327.6 ps               262.6 / 320.6 ps
-  TT      200.4 / 245.5 ps               191.9 / 237.8 ps
-  FF      161.9 / 201.4 ps               154.4 / 194.2 ps
-  ======  =============================  =============================
+  ======  ==========================  ==========================  ==========================
+  corner  model, rise min / max       routed macro, rise          model - macro, both edges
+  ======  ==========================  ==========================  ==========================
+  SS      260.1 / 314.1 ps            259.1 / 314.9 ps            -0.8 to +1.0 ps
+  TT      199.2 / 242.5 ps            198.6 / 243.3 ps            -0.8 to +0.6 ps
+  FF      162.3 / 204.2 ps            161.9 / 204.9 ps            -0.7 to +0.4 ps
+  ======  ==========================  ==========================  ==========================
 
   The maximum lands on an SRAM clock pin, whose Liberty is typical only, so it is an estimate at every
-  corner. The model reads up to 8.5 ps late on the rising edge and up to 12.5 ps late on the falling edge,
-  which no sink of the block uses. The falling-edge figures at SS and TT miss our 10 ps bound. The clock
-  pin drives 154 um of wire to the tree's root buffers (19.3 fF, the model's pin capacitance), so a chip
-  driver sees a lumped load where the macro has a resistive net, and the model reads late. The latest
-  register or macro clock pin was reached after 320.6 ps at SS with 49.4 ps of skew
+  corner. The latest register or macro clock pin was reached after 314.9 ps at SS with 46.7 ps of skew
   (``scripts/check_targets.py``), against the specification's 350 ps and 80 ps.
 - ``blk_strobe`` must reach all four instances in the same cycle, since the latency and the set switching are
   counted from it. It is a one-cycle pulse every 32 cycles.
@@ -111,6 +108,24 @@ chain    flops   shifted data
 
 The chain order follows placement and changes with every layout, so these figures hold for that run only.
 
+``scan_en`` is held low in functional operation and changes only in test. Sign-off times it in mode shift
+(100 MHz, 4 ns outside, 0 ps minimum), and the Liberty models carry its setup and hold against the rising
+edge of ``core_clk`` at the pin, taken from that mode. In run ``route-07``:
+
+======  ===================  ===================
+corner  setup, rise / fall   hold, rise / fall
+======  ===================  ===================
+SS      1,071 / 1,181 ps     139 / 146 ps
+TT      902 / 1,004 ps       116 / 122 ps
+FF      818 / 917 ps         103 / 108 ps
+======  ===================  ===================
+
+The chip must change ``scan_en`` at least the setup time before a rising edge of ``core_clk`` at the pin
+and hold it for the hold time after that edge, and should switch it only while the shift clock runs at
+100 MHz or with the clock stopped. The setup is long because the block spreads ``scan_en`` to its 6,522
+scan flops and the clock gate through a chain of large buffers built for slew, which reaches its farthest
+flop 1.4 ns after the pin at SS. At 100 MHz that leaves 4.4 ns of slack.
+
 Latency
 -------
 
@@ -140,5 +155,5 @@ file                        contents                              built by      
 
 The models carry no on-chip variation, which the chip applies. Each output has a latest and an earliest
 clock-to-output arc, the earliest marked ``sdf_cond : "earliest"`` so that OpenSTA keeps both; other readers
-may treat that condition differently. One set of arcs serves both modes, and ``scan_en`` has no arcs, since
-both modes hold it constant.
+may treat that condition differently. One set of arcs serves both modes, and the setup and hold arcs of
+``scan_en`` come from mode shift, since mode func holds it at 0.
