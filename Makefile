@@ -52,7 +52,7 @@ KEY_cts_repair = $(call settings_of,cts_repair) $(CONSTRAINTS) flow/cts_repair.t
 KEY_grt = $(call settings_of,grt) $(CONSTRAINTS) flow/grt.tcl $(OPENROAD_TOOL)
 KEY_route = $(call settings_of,route) flow/route.tcl $(OPENROAD_TOOL)
 KEY_extract_route = $(call settings_of,extract_route) flow/extract_route.tcl $(OPENROAD_TOOL)
-KEY_eco = $(call settings_of,eco) $(CONSTRAINTS) flow/eco.tcl $(OPENROAD_TOOL)
+KEY_eco = $(call settings_of,eco) $(CONSTRAINTS) flow/eco.tcl flow/extract_route.tcl $(OPENROAD_TOOL)
 KEY_finish = $(call settings_of,finish) flow/finish.tcl $(OPENROAD_TOOL)
 KEY_gds = flow/gds.sh FLOW_HOME=$(FLOW_HOME) 'klayout=$(shell klayout -v)'
 KEY_report_final = $(call settings_of,report_final) $(CONSTRAINTS) flow/report_final.tcl $(OPENROAD_TOOL)
@@ -90,7 +90,17 @@ $(eval $(call openroad_stage,cts_repair,4_2_repaired.odb,4_1_cts.odb))
 $(eval $(call openroad_stage,grt,5_1_grt.odb,4_2_repaired.odb))
 $(eval $(call openroad_stage,route,5_2_route.odb,5_1_grt.odb))
 $(eval $(call openroad_stage,extract_route,5_2_route.spef,5_2_route.odb))
-$(eval $(call openroad_stage,eco,5_3_eco.odb,5_2_route.spef))
+
+# The ECO's database is extracted in a session of its own, which also reports
+# the ECO's figures after its reroute
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.key $(BUILD_DIR)/5_2_route.spef
+	@mkdir -p $(LOGS)
+	@echo "eco: 5_2_route.spef -> 5_3_eco.odb, log $(LOGS)/eco.log"
+	@$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -n 40 $(LOGS)/eco.log; exit 1; }
+	@echo "eco: 5_3_eco.odb -> 5_3_eco.spef, log $(LOGS)/extract_eco.log"
+	@CHECKPOINT=5_3_eco $(OPENROAD) flow/extract_route.tcl > $(LOGS)/extract_eco.log 2>&1 \
+	  || { tail -n 40 $(LOGS)/extract_eco.log; exit 1; }
+
 $(eval $(call openroad_stage,finish,6_final.odb,5_3_eco.odb))
 $(eval $(call openroad_stage,report_final,reports/6_final_summary.txt,6_final.odb))
 

@@ -8,61 +8,50 @@ set block [ord::get_db_block]
 # ROUTED ECO
 # Timing repair on the routed database with its extracted parasitics: setup at
 # the slow corner, hold at the fast one, slew, capacitance and fanout. New and
-# resized cells are legalised with every other cell locked, the nets whose pins
-# changed or moved lose their wires, and only those are routed again. The stage
-# always runs: with nothing to repair it says so and passes the database on.
+# resized cells are legalised with every other cell locked, the touched nets get
+# new guides, and every signal net is routed again from its guides. The stage
+# always runs: with every slack within its margins it says so and passes the
+# database on. Its figures after the reroute come from extract_route.tcl, which
+# the Makefile runs on 5_3_eco.odb.
 
-# Extraction drops the router's patches from the database in memory, so the
-# routed database's parasitics come from a session of their own
-# (extract_route.tcl), and this session extracts only after writing its checkpoint.
-proc read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  # The reference register is chosen on extracted delays, and the parasitics are
-  # read again so that the constraints' port loads apply (as in report_final.tcl).
-  set ::clock_tree_built 1
-  read_constraints constraints/flow.sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# PARASITICS
+# The reference register is chosen on extracted delays, and the parasitics are
+# read again so that the constraints' port loads apply (as in report_final.tcl).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_2_route.spef
 }
-
-proc electrical_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set text [sta::redirect_string_end]
-  return [regexp -all -line {\(VIOLATED\)} $text]
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_2_route.spef
 }
-
-read_parasitics $build_dir/5_2_route.spef
 report_stage_summary 5_3_eco_before
 
+# TRIGGER
+# Any slack under the ECO margins, at either corner, or any electrical violation
 set setup_before [sta::worst_slack -scene slow -max]
 set hold_before [sta::worst_slack -scene fast -min]
 set setup_fast [sta::worst_slack -scene fast -max]
 set hold_slow [sta::worst_slack -scene slow -min]
-set electrical_before [electrical_violations]
-# The ECO acts on violations only, and then repairs to its margins. Its
-# detailed route on the routed database of route-05 left 21 spacing markers on
-# clock root nets that the first route did not have, so it is not run on slack
-# that is merely under a margin.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical_before [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
 set reasons {}
-if {min($setup_before, $setup_fast) < 0} {
-  lappend reasons [format "setup violated by %.1f ps" [expr {-min($setup_before, $setup_fast)}]]
+if {min($setup_before, $setup_fast) < $eco_setup_margin} {
+  lappend reasons [format "setup %.1f ps, under the %s ps margin" [expr {min($setup_before, $setup_fast)}] $eco_setup_margin]
 }
-if {min($hold_before, $hold_slow) < 0} {
-  lappend reasons [format "hold violated by %.1f ps" [expr {-min($hold_before, $hold_slow)}]]
+if {min($hold_before, $hold_slow) < $eco_hold_margin} {
+  lappend reasons [format "hold %.1f ps, under the %s ps margin" [expr {min($hold_before, $hold_slow)}] $eco_hold_margin]
 }
 if {$electrical_before > 0} {
   lappend reasons "$electrical_before slew, capacitance or fanout violations"
 }
 
-set counts {added 0 removed 0 resized 0 moved 0 nets_rerouted 0 markers 0}
+set counts {added 0 removed 0 resized 0 moved 0 nets_touched 0 nets_rerouted 0 markers 0}
 if {![llength $reasons]} {
-  puts "ECO: no violation (setup [format %.1f $setup_before] ps at SS, hold [format %.1f $hold_before] ps at FF,\
-    no electrical violation): the routed database passes unchanged"
-  set action "none: no violation in the routed database"
+  puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, no electrical violation: the routed database passes unchanged" \
+    $setup_before $hold_before]
+  set action "none: every slack within the ECO margins"
 } else {
   set action "repair: [join $reasons {; }]"
   puts "ECO: $action"
@@ -138,6 +127,9 @@ if {![llength $reasons]} {
       dict incr counts removed
     }
   }
+
+  # The nets whose pins changed or moved get new guides from the incremental
+  # global route.
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -164,9 +156,9 @@ if {![llength $reasons]} {
       incr rerouted
     }
   }
-  dict set counts nets_rerouted $rerouted
+  dict set counts nets_touched $rerouted
   puts "ECO: [dict get $counts added] cells added, [dict get $counts removed] removed,\
-    [dict get $counts resized] resized, [dict get $counts moved] moved; $rerouted nets to route again"
+    [dict get $counts resized] resized, [dict get $counts moved] moved; $rerouted nets touched"
 
   # ROUTING
   # tee runs its command as a list, without substitution, so the command is built here
@@ -174,47 +166,24 @@ if {![llength $reasons]} {
   if {[regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow] && $overflow > 0} {
     error "ECO: global route overflow $overflow after the repair"
   }
-  # The router can stop on a pin without an access point (DRT-1231) on a net that
-  # the ECO did not touch, next to a new cell. That net loses its wires too and the
-  # route is run again; if it stops once more, every signal net is routed again
-  # from its guides.
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $build_dir/logs/eco_droute_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc ${prefix}_drc.rpt \
-                                          -droute_end_iter $droute_iterations -verbose 1]} message]} {
-      break
-    }
-    set file [open $route_log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin_name]
-    close $file
-    if {!$found || $attempt == 3} {
-      error "ECO: detailed route failed on attempt $attempt: $message"
-    }
-    if {$attempt == 1} {
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for the pin $pin_name that the router could not reach"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "ECO: the router could not reach $pin_name, whose net has no wires to reroute"
-      }
-      puts "ECO: the router found no access to $pin_name; rerouting [$net getName] as well"
+
+  # DETAILED ROUTE
+  # Every signal net loses its wires and is routed again from its guides. On the
+  # routed databases of route-01 and route-05, rerouting only the touched nets
+  # left 15 to 36 markers: the router reads the clock root nets' pin ends, which it
+  # had tapered to the default spacing, back under their non-default rule, and it
+  # stopped on a pin without an access point (DRT-1231) that no change came near.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      dict incr counts nets_rerouted
-    } else {
-      puts "ECO: the router found no access to $pin_name again; rerouting every signal net from its guides"
-      set rerouted 0
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr rerouted
-        }
-      }
-      dict set counts nets_rerouted $rerouted
+      incr rerouted
     }
   }
+  dict set counts nets_rerouted $rerouted
+  puts "ECO: every signal net routed again from its guides ($rerouted with wires)"
+  tee -file $build_dir/logs/eco_droute.log [list detailed_route -output_drc ${prefix}_drc.rpt \
+    -droute_end_iter $droute_iterations -verbose 1]
   set markers 0
   if {[file exists ${prefix}_drc.rpt]} {
     set file [open ${prefix}_drc.rpt]
@@ -223,29 +192,17 @@ if {![llength $reasons]} {
   }
   dict set counts markers $markers
   puts "ECO: detailed route left $markers markers"
-
 }
 
 # CHECKPOINT
-# Written before the extraction below, which drops the router's patches
 write_checkpoint 5_3_eco.odb
-if {[dict get $counts added] + [dict get $counts resized] + [dict get $counts moved] + [dict get $counts removed] > 0} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/5_3_eco.spef
-  read_parasitics $build_dir/5_3_eco.spef
-}
 
 # REPORT
-report_clock_figures 5_3_eco
-report_stage_summary 5_3_eco
+# The figures after the reroute are added by the extraction of 5_3_eco.odb.
 set file [open ${prefix}_report.txt w]
 puts $file "action $action"
 puts $file [format "before setup_slow_wns_ps %.1f setup_fast_wns_ps %.1f hold_fast_wns_ps %.1f hold_slow_wns_ps %.1f electrical_violations %d" \
   $setup_before $setup_fast $hold_before $hold_slow $electrical_before]
-puts $file [format "after setup_slow_wns_ps %.1f setup_fast_wns_ps %.1f hold_fast_wns_ps %.1f hold_slow_wns_ps %.1f electrical_violations %d" \
-  [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -max] \
-  [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -min] [electrical_violations]]
 dict for {key value} $counts {
   puts $file "$key $value"
 }
