@@ -21,7 +21,7 @@ Clock, strobe and reset
 - ``core_clk`` enters at the north centre, where it drives one buffer (``clkbuf_entry``) placed under the
   pin, so the pin carries 1.4 fF of its own. The chip balances the four instances' clock pins, so that
   each instance's own insertion delay is the only difference between them. The Liberty models state that
-  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-07``,
+  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-08``,
   measured from the clock edge through the constraints' port driver (``make check-models``):
 
   ======  ==========================  ==========================  ==========================
@@ -51,17 +51,18 @@ constrained with 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, which keeps e
 
 ``make check-abutted`` times a row of four copies of the routed netlist, ``inst_id`` strapped 0 to 3 from
 the west, each copy with its own SPEF and clock port and the row's own nets in a SPEF of their own, at SS
-for setup and at FF for hold, one corner a session. In run ``route-05``:
+for setup and at FF for hold, one corner a session. In run ``route-08``:
 
 =====================  ==================  ==================
 hop                    setup at SS         hold at FF
 =====================  ==================  ==================
-0 to 1, 1 to 2, 2 to 3 +401.2 ps           +108.6 ps
-inside the instances   +18.6 ps            +8.0 ps
+0 to 1, 1 to 2, 2 to 3 +381.1 ps           +116.2 ps
+inside the instances   +13.2 ps            +5.9 ps
 =====================  ==================  ==================
 
-The worst setup path of a hop runs from ``cfg_out_sop`` of one instance to ``cfg_out_data[0]`` of the next,
-and the worst hold path from ``cfg_out_data[7]`` to ``cfg_out_data[7]``. The row assumes balanced clock
+The worst setup path of a hop runs from ``cfg_out_data[14]`` of one instance to ``cfg_out_data[9]`` of the
+next, and the worst hold path from ``cfg_out_data[7]`` to ``cfg_out_data[7]``. Inside the instances the worst
+hold path is a scan shift path (``u_train.basis[219]`` to ``dac_i[3]``). The row assumes balanced clock
 pins, so each instance's tree carries the full 5% derate and no common path is credited. ``make check-row``
 places four copies at the die pitch (120.096 um) and found every chain pin meeting its twin (18 a seam) and
 no shapes of different nets across a seam closer than 0.2 um.
@@ -87,7 +88,7 @@ connection         a via stack at every crossing with an M7 strap of the same ra
 Sign-off feeds the static IR check at those crossings and nowhere else (``scripts/power_sources.py`` writes
 them into the sign-off configuration from the block's M7 straps and ``flow/settings/chip.tcl``). The block's
 own drop budget is 2% per rail with each SRAM taken as 1.5 mW; the chip's grid adds its own drop on top of it.
-In run ``route-05``, fed at these crossings (168 for each rail) with the workload's 70.3 mW at TT, sign-off's
+In run ``route-08``, fed at these crossings (168 for each rail) with the workload's 70.3 mW at TT, sign-off's
 ir check read 1.19% (8.3 mV) on VDD at the framer RAM in the north-west corner and 0.72% (5.0 mV) on VSS at
 the output RAM in the north-east corner.
 
@@ -96,7 +97,7 @@ Scan
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge, shifted with ``scan_en`` high at up
 to 100 MHz. Every flop of the block is on a chain. The scan cells have an inverting output, so a chain
-inverts the shifted data when it holds an odd number of inverting stages. In run ``route-05``
+inverts the shifted data when it holds an odd number of inverting stages. In run ``route-08``
 (``scripts/scan_shift.py`` on the final netlist):
 
 =======  ======  ===============
@@ -110,7 +111,7 @@ The chain order follows placement and changes with every layout, so these figure
 
 ``scan_en`` is held low in functional operation and changes only in test. Sign-off times it in mode shift
 (100 MHz, 4 ns outside, 0 ps minimum), and the Liberty models carry its setup and hold against the rising
-edge of ``core_clk`` at the pin, taken from that mode. In run ``route-07``:
+edge of ``core_clk`` at the pin, taken from that mode. In run ``route-08``:
 
 ======  ===================  ===================
 corner  setup, rise / fall   hold, rise / fall

@@ -350,9 +350,11 @@ block alone to the abutted pair (flat)       none        -1.2 ps
   in func sign-off holds ``scan_en`` at 0. Timed at 1 GHz without the exception, the buffered net missed setup
   by 205 ps after the tree, which the test mode does not need.
 - The ECO repairs on extracted parasitics, so it allows only for the pair: 2 ps of setup and 4 ps of hold.
-  It runs on every routed database, acts only when a path or a slew, capacitance or fanout limit is
-  violated, and then repairs to those margins. Its detailed route on a routed database is not clean in
-  every case (``runs/closure.rst``), so it is not run for slack that is only under a margin.
+  It runs on every routed database and acts when a slack is under one of those margins or a slew,
+  capacitance or fanout limit is violated. After the repair it routes every signal net again from its
+  guides, since a reroute of the touched nets alone left markers on every database tried
+  (``runs/eco_repair.rst``), and its database is extracted again before the final stage. Sign-off's frozen
+  check holds the ECO to sizes and buffers, with the clock tree, pins and outline of the routed database.
 
 Sizing
 ------

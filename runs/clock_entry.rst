@@ -61,3 +61,6 @@ typical only, so it is an estimate.
 Not checked here: the two delay buffers on the trunk were left in place. Taking them out would cut about
 57 ps of insertion, but the clock gate's branch would then arrive early and the skew target would need a
 new balance, which this run did not try.
+
+The release run ``route-08`` rebuilt the same layout from a fresh clone (its final DEF is byte for byte that
+of route-07), and its ``make check-models`` and ``check_targets.py`` gave the figures above.

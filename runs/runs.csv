@@ -12,3 +12,10 @@ route-03,RTL with the equalizer and training multiplier restructured,3,ABC &nf m
 route-04,RTL of the area-flow commit,3,ABC &nf map,routed (ECO stopped),18.6,0.0,2.1,0,0,8162.5,58769,-,closure.rst
 route-05,RTL of the area-flow commit,3,ABC &nf map,routed,18.6,0.0,2.1,0,0,8162.5,58769,1.19,closure.rst
 route-06,RTL of the area-flow commit,3,ABC &nf map,routed (release comparison),18.6,0.0,2.1,0,0,8162.5,58769,1.19,closure.rst
+eco-01,RTL of the area-flow commit,3,ABC &nf map,routed ECO reload of route-05 with no change (stopped on DRT-1231),18.6,0.0,2.1,0,-,8162.5,58769,-,eco_repair.rst
+eco-02,RTL of the area-flow commit,3,ABC &nf map,as eco-01 with the rule nets routed again (stopped on DRT-1231),18.6,0.0,2.1,0,-,8162.5,58769,-,eco_repair.rst
+eco-03,RTL of the area-flow commit,3,ABC &nf map,routed ECO on an injected hold violation (stopped on 15 markers),18.6,0.0,-2.4,0,15,-,58771,-,eco_repair.rst
+route-07a,RTL of the area-flow commit,3,ABC &nf map,tree repaired (stopped: scan_en timed at 1 GHz),-205.0,-542433.7,13.3,-,-,8231.1,58978,-,scan_enable.rst
+route-07,RTL of the area-flow commit,3,ABC &nf map,routed (clock entry buffer and scan_en timed),12.6,0.0,5.9,0,0,8163.5,58799,1.19,clock_entry.rst
+eco-04,RTL of the area-flow commit,3,ABC &nf map,routed ECO on eco-03's database with every signal net routed again,19.2,0.0,2.6,0,0,-,58773,-,eco_repair.rst
+route-08,RTL of the area-flow commit,3,ABC &nf map,routed (release 1.1),12.6,0.0,5.9,0,0,8163.5,58799,1.19,release_1_1.rst
