@@ -281,19 +281,25 @@ roots the tree at the buffer and balances from there, and the pin sees one buffe
 pin drove 154 um of wire to the tree's two root buffers. That is 23.3 fF at SS, which the constraints' port
 driver (a ``BUFx2``) charged in 95 ps with a 189 ps slew at the pin, nearly a third of the 320.6 ps insertion
 delay. A Liberty model can only lump such a load at the pin, so the models' clock latency came out up to 12.5 ps
-late. With the entry buffer we expect the following at SS:
+late. With the entry buffer we expected the following at SS, and measured the last column:
 
-============================  ===================  ======================================================
-figure                        route-05             expected with the entry buffer
-============================  ===================  ======================================================
-clock pin capacitance         23.3 fF              about 1.6 fF (1.2 fF buffer input, 2 um of wire)
-slew at the pin               189 ps               about 20 ps
-pin to first root buffer      136 ps               about 75 ps (15 ps to the pin, 30 ps entry buffer,
-                                                   30 ps root buffer with a sharp input)
-insertion delay               320.6 ps             about 260 ps
-============================  ===================  ======================================================
+============================  ==============  ======================================  ==============
+figure                        route-05        expected with the entry buffer          route-08
+============================  ==============  ======================================  ==============
+clock pin capacitance, net    19.3 fF         about 1.6 fF (1.2 fF buffer input, 2    1.4 fF
+                                              um of wire)
+the same with the port load   23.3 fF                                                 5.4 fF
+slew at the pin               189 ps          about 20 ps                             45 ps
+pin to first root buffer      136 ps          about 75 ps                             133 ps
+insertion delay               320.6 ps        about 260 ps                            314.9 ps
+model latency, worst edge     12.5 ps late                                            within 1.0 ps
+============================  ==============  ======================================  ==============
 
-The measured figures are in ``runs/clock_entry.rst``.
+The pin's own load came out as expected, but the slew was underestimated, since we left out the 4 fF of
+port load that the constraints add at every input. The insertion delay fell by only
+6 ps: the tree builder still puts two delay buffers (57 ps) on the register trunk to balance it against
+the clock gate's branch, so the first root buffer is reached no earlier. The models' clock latency now
+agrees with the routed macro at every corner and on both edges (``runs/clock_entry.rst``).
 
 North and south pins are on M5, west and east pins on M4, and each east pin has the offset, layer and width of
 its west twin. Signals use M1 to M7. M8 and M9 belong to the chip grid.
