@@ -108,7 +108,7 @@ Sign-off compares the committed LEF and Liberty with a fresh build (`[[rebuilt]]
 
 | release | commit | run | what it brought |
 |---|---|---|---|
-| 1.1 | the commit "Release 1.1" | `route-08` | the clock entry buffer, `scan_en` timed in mode shift and in the flow, models within 10 ps at every corner with `scan_en`'s arcs, a model check that catches its bad model, an ECO stage that routes every net again and a frozen check on it |
+| 1.1 | 5d3aad2 | `route-08` | the clock entry buffer, `scan_en` timed in mode shift and in the flow, models within 10 ps at every corner with `scan_en`'s arcs, a model check that catches its bad model, an ECO stage that routes every net again and a frozen check on it |
 | 1.0 | 6621650 | `route-05` (release comparison `route-06`) | the first signed-off macro; the models' falling-edge clock latency missed 10 ps at SS and TT |
 
 Release 1.0 stays buildable from its commit. Its record is in `runs/closure.rst`.
