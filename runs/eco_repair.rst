@@ -1,17 +1,17 @@
 Routed ECO on route-05's database (runs eco-01 to eco-04)
-========================================================
+=========================================================
 
-The routed ECO (``flow/eco.tcl``) reloads the routed database, repairs timing on its extracted parasitics,
-legalises the new and resized cells with every other cell locked, removes the wires of the nets it touched
-and routes them again incrementally. Before these runs it had never finished a repair: on route-01's and
-route-05's databases its detailed route left 20 to 36 markers (``runs/closure.rst``). These runs look for
-the cause on route-05's routed database and try the stage on a hold violation put into a copy of it.
+Until these runs the routed ECO (``flow/eco.tcl``) reloaded the routed database, repaired timing on its
+extracted parasitics, legalised the new and resized cells with every other cell locked, removed the wires of
+the nets it touched and routed them again incrementally. It had never finished a repair: on route-01's and
+route-05's databases its detailed route left 20 to 36 markers (``runs/closure.rst``). These runs look for the
+cause on route-05's routed database and try the stage on a hold violation put into a copy of it.
 
-All runs used 4 threads and the flow of commit dcfb493, with ``constraints/`` and ``flow/grt.tcl`` taken from
-commit 1a875d5, the inputs that built route-05, so that make found every stage before the ECO up to date.
-Note that with the constraints of commit dcfb493, which time scan enable in the flow, route-05's database
-shows -1,014.5 ps of setup and -7.3 ps of hold on scan-enable paths; a database built with them gets those
-repaired before the ECO.
+Eco-01 to eco-03 used 4 threads and the flow of commit dcfb493, with ``constraints/`` and ``flow/grt.tcl``
+taken from commit 1a875d5, the inputs that built route-05, so that make found every stage before the ECO up to
+date. Note that with the constraints of commit dcfb493, which time scan enable in the flow, route-05's
+database shows -1,014.5 ps of setup and -7.3 ps of hold on scan-enable paths; a database built with them gets
+those repaired before the ECO.
 
 =======  ======================================================================  =====================
 run      what it did                                                             result
