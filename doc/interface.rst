@@ -295,6 +295,10 @@ cycles after the port. Let ``rst_n`` be sampled low first at edge a and high aga
 - Reset returns the timebase to idle, set 0 as the active set in both units, no swap pending, the engine idle
   with ``train_done`` low, ``FB_DELAY`` and ``LAG`` at 0, and ``ERROR`` and ``DROP_COUNT`` at 0. The RAM contents
   are kept, and so the tables survive a reset.
+- A reset during a training run ends the run. Nothing is written to the capture or result RAM after edge a + 3,
+  and the words written before it are kept. Their values depend on how far the run had come, so the model
+  does not give them, but they no longer change: two reads of the same words with no arm between them return
+  the same data.
 - The first block after reset reads its eight overlap samples as zero, and the predistorter starts with zero
   history.
 
