@@ -20,7 +20,7 @@ REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-scan test-scan unit ci check-targets test-targets check-abutted test-abutted
-.PHONY: power-sources check-power-sources test-power-sources
+.PHONY: power-sources check-power-sources test-power-sources power-breakdown test-power-breakdown
 .PHONY: cts grt route eco final gds timing-final picture-routed check-layout-final signoff
 all: ci-flow
 
@@ -263,6 +263,52 @@ test-power-sources: $(FINAL_ODB)
 	  echo "test-power-sources: $$file fails as expected"; \
 	done
 
+# POWER BREAKDOWN
+# Sign-off's power of the final database at SS and TT, split by unit and by cell
+# class, from the activity, parasitics, port loads, macro models and power figure
+# that sign-off's run left in its output folder. The database is not a prerequisite: a
+# rebuilt one would no longer match that activity.
+POWER_INPUTS ?= $(SIGNOFF_OUT)
+POWER_OUT ?= build/power_breakdown
+POWER_THREADS ?= 4
+POWER_ARGS = --odb $(FINAL_ODB) --spef-ss $(POWER_INPUTS)/parasitics/SS.spef --spef-tt $(POWER_INPUTS)/parasitics/TT.spef \
+  --activity $(POWER_INPUTS)/activity/activity.tcl --ports $(POWER_INPUTS)/power/ports.sdc \
+  --signoff-figures $(POWER_INPUTS)/report.json \
+  --macro-liberty $(or $(sort $(wildcard $(POWER_INPUTS)/power/macro*.lib)),$(POWER_INPUTS)/power/macro0.lib)
+POWER_BREAKDOWN = openroad -threads $(POWER_THREADS) -python -exit scripts/power_breakdown.py $(POWER_ARGS)
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	@$(POWER_BREAKDOWN) --out $(POWER_OUT) > $(POWER_OUT)/power_breakdown.log 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $(POWER_OUT)/power_breakdown.log || tail -n 20 $(POWER_OUT)/power_breakdown.log; exit 1; }
+	@cat $(POWER_OUT)/report.rst
+	@grep "^PASS power_breakdown" $(POWER_OUT)/power_breakdown.log
+
+# The breakdown must fail on a missing database, SPEF, Liberty or activity file and
+# on an activity line that it cannot parse
+test-power-breakdown:
+	@mkdir -p $(POWER_OUT)/test
+	@printf '%s\n' 'set "::so::activity(core_clk)" {2e+09 0.5}' 'set "::so::activity(rst_n)" {291206}' \
+	  > $(POWER_OUT)/test/activity_bad.tcl
+	@for case in "odb:missing.odb does not exist" "spef-ss:missing.spef does not exist" \
+	    "macro-liberty:missing.lib does not exist" "activity:missing.tcl does not exist" \
+	    "activity_bad:line 2 cannot be parsed"; do \
+	  item=$${case%%:*}; log=$(POWER_OUT)/test/$$item.log; \
+	  case $$item in \
+	    odb) args="--odb $(POWER_OUT)/test/missing.odb";; \
+	    spef-ss) args="--spef-ss $(POWER_OUT)/test/missing.spef";; \
+	    macro-liberty) args="--macro-liberty $(POWER_OUT)/test/missing.lib";; \
+	    activity) args="--activity $(POWER_OUT)/test/missing.tcl";; \
+	    activity_bad) args="--activity $(POWER_OUT)/test/activity_bad.tcl";; \
+	  esac; \
+	  if $(POWER_BREAKDOWN) $$args --out $(POWER_OUT)/test/$$item > $$log 2>&1; then \
+	    cat $$log; echo "test-power-breakdown: $$item passed"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL power_breakdown: .*$${case#*:}" $$log \
+	    || { cat $$log; echo "test-power-breakdown: $$item failed for another reason"; exit 1; }; \
+	  echo "test-power-breakdown: $$item fails as expected"; \
+	done
+
 # Unit benches of the transforms and of the datapath against the model's vectors
 unit:
 	@mkdir -p $(CHECKS)
@@ -303,7 +349,7 @@ ci:
 # checks on the final netlist, each with the test that shows it failing on a bad
 # input; every part runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/dpd
-SIGNOFF_CHECKS ?= check-power-sources test-power-sources check-layout-final test-check check-targets test-targets \
+SIGNOFF_CHECKS ?= check-power-sources test-power-sources power-breakdown test-power-breakdown check-layout-final test-check check-targets test-targets \
   check-abutted test-abutted check-row test-row check-models test-models check-fourstate test-fourstate check-scan test-scan
 signoff:
 	@test "$(BUILD_DIR)" = build/dpd || { echo "signoff: signoff/dpd.toml reads build/dpd, not $(BUILD_DIR)"; exit 1; }
