@@ -612,8 +612,16 @@ module dpd_train #(
     product_imag <= 26'(ri_product) - 26'(ir_product);
   end
 
+  // A reset empties the pipeline, so that no sum in flight is written to the result RAM after it
   always_ff @(posedge engine_clk) begin
-    stage_kind <= {stage_kind[2:0], issue_kind};
+    if (reset) begin
+      stage_kind <= '0;
+    end else begin
+      stage_kind <= {stage_kind[2:0], issue_kind};
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
     stage_first <= {stage_first[2:0], issue_first};
     stage_slot <= {stage_slot[2:0], issue_slot};
   end
@@ -646,8 +654,14 @@ module dpd_train #(
   assign energy_rounded = {1'b0, product_real[23:11]} + {13'd0, product_real[10]};
 
   always_ff @(posedge engine_clk) begin
-    write_pending <= stage_kind[3] == KIND_TERM1;
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= stage_kind[3] == KIND_TERM1;
+    end
+  end
 
+  always_ff @(posedge engine_clk) begin
     // The accumulator selects come from the stage before, off the adder's path
     accumulator_load <= stage_kind[2] == KIND_CORRELATE || stage_kind[2] == KIND_TERM0 || stage_kind[2] == KIND_TERM1;
     base_zero <= stage_first[2];
