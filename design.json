@@ -44,7 +44,8 @@
       "+test=train_early",
       "+test=train_late",
       "+test=errors",
-      "+test=startup"
+      "+test=startup",
+      "+test=idle"
     ]
   },
   "spec": "doc/plan.rst",

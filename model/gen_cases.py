@@ -884,6 +884,61 @@ def run_startup(mem_taps):
     return case, result
 
 
+def run_idle(mem_taps):
+    case = Case("idle", 1, 36000, mem_taps, 1212, strobes=False)
+    stim = case.stim
+    me = case.inst
+    rng = case.rng
+
+    # requests while the timebase idles after reset: the first strobe comes long after them
+    first_status = case.read(pk.STATUS, 1)
+    case.send(pk.register_write(pk.FB_DELAY, 12, me))
+    case.load(fir_coefficients([0.8, 0.2 + 0.1j, -0.06j]), memory_gains(mem_taps, 1.0, (2.0, 2.0)))
+    swap_last = case.send(pk.swap(1, me))
+    case.send(pk.arm(me))
+    idle_status = [case.read(pk.STATUS, 1, at=swap_last + 8)]
+    case.send(pk.register_write(pk.FB_DELAY, 37, me), at=swap_last + 40)
+    for offset in (60, 61, 95, 200):
+        stim.sample(swap_last + offset, 900, -700)
+        stim.feedback(swap_last + offset, -500, 400)
+    idle_status.append(case.read(pk.STATUS, 1, at=swap_last + 250))
+    idle_status.append(case.read(pk.STATUS, 5, at=swap_last + 390))
+
+    # the first strobe is a boundary: it latches the swap and the arm, and FB_DELAY is taken there
+    strobe = swap_last + 430
+    stim.strobes(strobe, stim.edges)
+    blocks = 14
+    case.block_traffic(strobe, blocks, [THREE_IN_FOUR, FRONT, END])
+    pending = case.read(pk.STATUS, 1, at=strobe + LATENCY - 6)
+    done = case.read(pk.STATUS, 1, at=strobe + LATENCY + 2)
+
+    lag, delay = -6, 37
+    first = checked(case, mem_taps, allow=("still capturing",))
+    shift = feedback_for_lag(case, first, strobe, delay, lag, {})
+    result = checked(case, mem_taps)
+    complete = result.trainings[0]["complete"]
+    after = case.read(pk.STATUS, 5, at=complete + TRAIN_BOUND + 1)
+    case.read(pk.CAPTURE_OUTPUT, 12)
+    case.read(pk.CAPTURE_FEEDBACK, 12)
+    result = checked(case, mem_taps)
+    case.finish(last_event(result))
+    result = checked(case, mem_taps)
+
+    assert [kind for kind, *_ in result.latched] == ["swap", "arm"]
+    assert all(edge == strobe for _, edge, _ in result.latched), result.latched
+    assert result.trainings[0]["delay"] == delay and result.trainings[0]["lag"] == lag
+    assert [edge for edge, why in result.dropped_samples] == [swap_last + o for o in (60, 61, 95, 200)]
+    assert read_values(result, first_status, 1) == [0]
+    assert [read_values(result, edge, 1)[0] for edge in idle_status] == [0x06, 0x06, 0x06]
+    assert read_values(result, idle_status[-1], 5)[1:4] == [0, 0, 0]
+    assert read_values(result, pending, 1) == [0x16] and read_values(result, done, 1) == [0x15]
+    status = read_values(result, after, 5)
+    assert status[:4] == [0x19, 0, 0, lag & 0xFFFF], status
+    case.notes.append(f"swap and arm sent at {swap_last}, first strobe at {strobe}, feedback {shift} cycles "
+                      f"after the DAC, captures complete at {complete}")
+    return case, result
+
+
 RUNS = {
     "workload": run_workload,
     "patterns": run_patterns,
@@ -896,6 +951,7 @@ RUNS = {
     "train_late": run_train_late,
     "errors": run_errors,
     "startup": run_startup,
+    "idle": run_idle,
 }
 
 
