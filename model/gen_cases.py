@@ -888,7 +888,7 @@ def run_idle(mem_taps):
     case = Case("idle", 1, 36000, mem_taps, 1212, strobes=False)
     stim = case.stim
     me = case.inst
-    rng = case.rng
+    lag, delay = -6, 37
 
     # requests while the timebase idles after reset: the first strobe comes long after them
     first_status = case.read(pk.STATUS, 1)
@@ -897,7 +897,7 @@ def run_idle(mem_taps):
     swap_last = case.send(pk.swap(1, me))
     case.send(pk.arm(me))
     idle_status = [case.read(pk.STATUS, 1, at=swap_last + 8)]
-    case.send(pk.register_write(pk.FB_DELAY, 37, me), at=swap_last + 40)
+    case.send(pk.register_write(pk.FB_DELAY, delay, me), at=swap_last + 40)
     for offset in (60, 61, 95, 200):
         stim.sample(swap_last + offset, 900, -700)
         stim.feedback(swap_last + offset, -500, 400)
@@ -907,12 +907,10 @@ def run_idle(mem_taps):
     # the first strobe is a boundary: it latches the swap and the arm, and FB_DELAY is taken there
     strobe = swap_last + 430
     stim.strobes(strobe, stim.edges)
-    blocks = 14
-    case.block_traffic(strobe, blocks, [THREE_IN_FOUR, FRONT, END])
+    case.block_traffic(strobe, 14, [THREE_IN_FOUR, FRONT, END])
     pending = case.read(pk.STATUS, 1, at=strobe + LATENCY - 6)
     done = case.read(pk.STATUS, 1, at=strobe + LATENCY + 2)
 
-    lag, delay = -6, 37
     first = checked(case, mem_taps, allow=("still capturing",))
     shift = feedback_for_lag(case, first, strobe, delay, lag, {})
     result = checked(case, mem_taps)
@@ -927,7 +925,7 @@ def run_idle(mem_taps):
     assert [kind for kind, *_ in result.latched] == ["swap", "arm"]
     assert all(edge == strobe for _, edge, _ in result.latched), result.latched
     assert result.trainings[0]["delay"] == delay and result.trainings[0]["lag"] == lag
-    assert [edge for edge, why in result.dropped_samples] == [swap_last + o for o in (60, 61, 95, 200)]
+    assert [edge for edge, _ in result.dropped_samples] == [swap_last + o for o in (60, 61, 95, 200)]
     assert read_values(result, first_status, 1) == [0]
     assert [read_values(result, edge, 1)[0] for edge in idle_status] == [0x06, 0x06, 0x06]
     assert read_values(result, idle_status[-1], 5)[1:4] == [0, 0, 0]
