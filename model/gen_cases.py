@@ -545,17 +545,66 @@ def run_chain(mem_taps):
     case.read(0x000, 17)
     for address in registers:
         case.read(address, 1, target=(me + 1) % 4)
+    stray_after_read = read_then_stray_words(case)
+    reset_reads = reads_across_reset(case)
 
     result = checked(case, mem_taps)
     case.finish(last_event(result))
     result = checked(case, mem_taps)
+    check_stray_after_read(result, stray_after_read)
+    check_reads_across_reset(result, reset_reads)
     assert read_values(result, clean, 1) == [0]
     assert read_values(result, counted, 2) == [ERROR_PACKET_DROP, drops], read_values(result, counted, 2)
     assert read_values(result, cleared, 2) == [0, 0]
     assert read_values(result, saturated, 2) == [ERROR_PACKET_DROP, 255]
     assert read_values(result, partly, 2) == [ERROR_PACKET_DROP, 255]
-    case.notes.append(f"{drops} drops counted, then 300 stray words saturate the counter")
+    case.notes.append(f"{drops} drops counted, then 300 stray words saturate the counter; stray words right "
+                      f"after a read; reads across a reset (rst_n low at {reset_reads['low']}.."
+                      f"{reset_reads['high'] - 1})")
     return case, result
+
+
+def read_then_stray_words(case):
+    """A read of two slots directly followed by stray words, which must pass unchanged and count as dropped."""
+    header = case.read(pk.DROP_COUNT, 2, at=case.cursor + 2, fill=0x9999)
+    stray = [0x5A5A, 0xA5A5, 0x0FF0]
+    first = case.cursor
+    case.send(stray, sop=False)
+    counted = case.read(pk.ERROR, 2, at=case.cursor + SETTLE)
+    return dict(header=header, stray=stray, first=first, counted=counted)
+
+
+def check_stray_after_read(result, note):
+    words = {edge: (sop, data) for edge, sop, data in result.cfg}
+    assert read_values(result, note["header"], 2) == [0, 0]
+    passed = [words.get(note["first"] + 1 + i) for i in range(len(note["stray"]))]
+    assert passed == [(0, word) for word in note["stray"]], passed
+    assert read_values(result, note["counted"], 2) == [ERROR_PACKET_DROP, len(note["stray"])]
+
+
+def reads_across_reset(case):
+    """A read cut by a reset, and a read whose header is sampled in the last ignored edge b + 2. The words that
+    follow the release are stray words: they pass unchanged and each counts as one dropped packet."""
+    stim = case.stim
+    low = case.cursor + 20
+    high = low + 10
+    stim.reset(low, high)
+    cut = case.read(pk.STATUS, 2, at=low + 1, fill=0x3C3C)
+    late = case.read(pk.STATUS, 3, at=high + RESET_DEPTH - 1, fill=0xC3C3)
+    counted = case.read(pk.ERROR, 2, at=case.cursor + SETTLE)
+    return dict(low=low, high=high, cut=cut, late=late, counted=counted, inst=case.inst)
+
+
+def check_reads_across_reset(result, note):
+    words = {edge: (sop, data) for edge, sop, data in result.cfg}
+    low, high = note["low"], note["high"]
+    ignored = range(low + RESET_DEPTH, high + RESET_DEPTH)
+    assert not [edge for edge in words if edge - 1 in ignored]
+    assert words[note["cut"] + 1] == (1, pk.header(pk.READ, 7, note["inst"], answered=True))
+    late = pk.read(pk.STATUS, 3, target=note["inst"], fill=0xC3C3)
+    passed = [words.get(note["late"] + 1 + i) for i in range(len(late))]
+    assert passed == [None] + [(0, word) for word in late[1:]], passed
+    assert read_values(result, note["counted"], 2) == [ERROR_PACKET_DROP, len(late) - 1]
 
 
 def feedback_for_lag(case, result, boundary, delay, lag, marks):
