@@ -878,20 +878,28 @@ def run_errors(mem_taps):
     b = third_realign
     for _ in range(3):
         case.samples(b, FRONT, gaussian(rng, 24, -3.0)); b += 32
-    stim.strobes(third_realign, b + 400)
+    after_third = boundary_at_or_after(b + LATENCY, third_realign)
+    stim.strobes(third_realign, after_third)
     fourth_error = case.read(pk.ERROR, 2, at=third_realign + SETTLE + 20)
+    earlier_reads = len(case.reads)
+    early = swap_before_realignment(case, after_third)
+    at_done = realignment_at_swap_done(case, early["latch"])
 
     result = checked(case, mem_taps)
     case.finish(last_event(result))
     result = checked(case, mem_taps)
+    check_swap_before_realignment(result, early)
+    check_realignment_at_swap_done(result, at_done)
     assert read_values(result, first_error, 2) == [ERROR_OVERFLOW | ERROR_SHORT, 0], read_values(result, first_error, 2)
     assert read_values(result, first_clear, 2) == [0, 0]
     assert read_values(result, second_error, 2) == [ERROR_STROBE, 0], read_values(result, second_error, 2)
     assert read_values(result, third_error, 2) == [ERROR_STROBE, 0], read_values(result, third_error, 2)
     assert read_values(result, final, 2) == [0, 0]
     assert read_values(result, fourth_error, 2) == [ERROR_STROBE, 0], read_values(result, fourth_error, 2)
-    assert result.realignments == [realign, second_realign, third_realign], result.realignments
-    status = [read_values(result, edge, 1)[0] for edge, address, _ in case.reads if address == pk.STATUS]
+    assert result.realignments == [realign, second_realign, third_realign, early["realign"], at_done["realign"]], \
+        result.realignments
+    status = [read_values(result, edge, 1)[0] for edge, address, _ in case.reads[:earlier_reads]
+              if address == pk.STATUS]
     assert status == [0x13, 0x10, 0x10, 0x12, 0x11, 0x10], status
     dropped = [edge for edge, why in result.dropped_samples if why == "overflow"]
     assert dropped == [base + 24]
@@ -899,9 +907,73 @@ def run_errors(mem_taps):
     stale = np.array([complex(stim.smp_i[edge], stim.smp_q[edge]) for edge in range(cut, cut + 24)])
     stale_real, _ = arith.block_datapath(stale, restart["slots"], coef[0], coef[1])
     assert restart["set"] == 0 and (stale_real[:3] != restart["z"][0][:3]).all()
-    case.notes.append(f"realignments at {realign}, {second_realign} and {third_realign}, missing strobes at "
+    case.notes.append(f"realignments at {realign}, {second_realign}, {third_realign}, {early['realign']} (before "
+                      f"a swap's limit) and {at_done['realign']} (at a swap's last pending edge), missing strobes at "
                       f"{sorted(skipped)}")
     return case, result
+
+
+def swap_before_realignment(case, first):
+    """A swap whose last word comes two edges before a realignment, which is then too early for it: the swap
+    keeps waiting and latches at the next boundary, so the block that starts at the realignment keeps the old
+    set. first is a boundary with set 0 active and set 1 loaded."""
+    stim = case.stim
+    me = case.inst
+    rng = case.rng
+    realign = first + 10
+    latch = realign + 32
+    stim.strobes(first, first + 1)
+    stim.strobes(realign, latch + 1)
+    last, _ = case.swap(1, at=realign - 3)
+    assert last + 4 - me > realign >= last + 2
+    case.samples(first, list(range(10)), gaussian(rng, 10))
+    pending = case.read(pk.STATUS, 1, at=realign + 1)
+    block = realign
+    for _ in range(6):
+        case.samples(block, FRONT, gaussian(rng, 24))
+        block += 32
+    return dict(realign=realign, latch=latch, pending=pending)
+
+
+def check_swap_before_realignment(result, note):
+    assert ("swap", note["latch"], 1) in result.latched, result.latched
+    assert read_values(result, note["pending"], 1) == [0x12]
+    sets = {block["start"]: block["set"] for block in result.blocks}
+    assert sets[note["realign"]] == 0 and sets[note["latch"]] == 1
+
+
+def realignment_at_swap_done(case, latch):
+    """A realignment at edge B + L - 1 completes the swap latched at B in its last pending edge. A table write
+    whose last word comes at B + L then goes to the new shadow set without a write drop, and a swap back to
+    that set brings the written coefficient into use."""
+    stim = case.stim
+    me = case.inst
+    rng = case.rng
+    realign = latch + LATENCY - 1
+    stim.strobes(latch, realign)
+    case.samples(realign - 8, list(range(8)), gaussian(rng, 8))
+    before = case.read(pk.STATUS, 1, at=realign - 9)
+    written = case.send(pk.table_write(0, 5, 3000, -2500, me), at=realign - 2)
+    assert written == latch + LATENCY
+    after = case.read(pk.STATUS, 1, at=realign + 2)
+    error = case.read(pk.ERROR, 2, at=realign + SETTLE + 4)
+    case.send(pk.register_write(pk.ERROR_CLEAR, 0x3F, me))
+    back_last, _ = case.swap(0, at=case.cursor + 4)
+    back = boundary_at_or_after(back_last + 4 - me, realign)
+    block = realign
+    while block < back + 32 * 4:
+        case.samples(block, FRONT, gaussian(rng, 24))
+        block += 32
+    stim.strobes(realign, block + 400)
+    return dict(realign=realign, before=before, after=after, error=error, back=back)
+
+
+def check_realignment_at_swap_done(result, note):
+    assert [read_values(result, note[name], 1)[0] for name in ("before", "after")] == [0x12, 0x11]
+    assert read_values(result, note["error"], 2) == [ERROR_STROBE, 0], read_values(result, note["error"], 2)
+    assert ("swap", note["back"], 0) in result.latched, result.latched
+    sets = {block["start"]: block["set"] for block in result.blocks if block["samples"]}
+    assert sets[note["realign"]] == 1 and sets[note["back"]] == 0
 
 
 def run_startup(mem_taps):
