@@ -15,7 +15,7 @@ run named in its section. Every run passes on the clean RTL.
 mutant                 behaviour                  run that fails        first failing line
 =====================  =========================  ====================  ========================
 seed 11, 96            read header during reset   ``chain``             edge 994
-seed 12, 97            engine clock after reads   none                  (survivor)
+seed 12, 97            engine clock gate held on  none                  (survivor)
 seed 11, 99            swap before its limit      ``errors``            edge 4875
 seed 13, 21            swap done at realignment   ``errors``            edge 5142
 seed 13, 109           read length                ``chain``             edge 881
@@ -40,8 +40,8 @@ stray word. On the mutant the second read is answered, and its slots carry the r
 Hand edit in ``dpd_config.sv``, in the reset branch of the read tracking: ``read_header <= 1'b0;`` became
 ``read_header <= answer_header;``.
 
-Mutant 97 of seed 12: engine clock enabled after every read
------------------------------------------------------------
+Mutant 97 of seed 12: training engine clock always enabled
+----------------------------------------------------------
 
 ``read_active`` is held high, so once the reset has ended the training engine's clock gate stays open.
 The plan (Training engine) opens the gate only while the engine is armed, busy or serving a chain read.
@@ -49,8 +49,8 @@ From our reading of ``dpd_train``, an open gate after a completed run changes no
 defines, because the pipeline is then empty and every engine register that loads while the engine is idle
 either holds a value that is not used in that state or is loaded again before use. After a reset in the
 middle of a run this does not hold. A differential simulation of the clean RTL against the mutant found a
-port that differs there, and the clean RTL is the one that is wrong (see Weakness found). We added no run for this mutant and have no argument for it,
-so it stays a survivor.
+port that differs there, and the clean RTL is the one that is wrong (see Weakness found). We added no run
+for this mutant and have no argument for it, so it stays a survivor.
 
 Hand edit: ``assign read_active = read_header || read_live;`` became
 ``assign read_active = 1'b1 || read_live;``. All eleven runs pass on it.
