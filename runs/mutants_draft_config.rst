@@ -102,9 +102,10 @@ Mutant 109 of seed 13: read length count stuck
 ----------------------------------------------
 
 Bit 1 of ``read_remaining - 9'd1`` is stuck at 1, so the count of a read's remaining words never falls
-below 2 and the read never ends by its length. None of the 112 reads in the eleven runs was followed at once
-by a valid word without ``sop``, and a header or a gap ends the read anyway. The interface (Configuration chain and Reads) frames a read by its length,
-and a valid word after the last slot is a stray word that passes unchanged and counts as dropped.
+below 2 and the read never ends by its length. Before this change none of the 112 reads in the eleven runs
+was followed at once by a valid word without ``sop``, and a header or a gap ends the read anyway. The
+interface (Configuration chain and Reads) frames a read by its length, and a valid word after the last slot
+is a stray word that passes unchanged and counts as dropped.
 
 ``read_then_stray_words`` in the ``chain`` run reads two slots from ``DROP_COUNT`` and sends three stray
 words on the next edges. It expects them unchanged and three drops in ``DROP_COUNT``. On the mutant they
