@@ -15,6 +15,7 @@ module dpd_tb;
   localparam int MISMATCH_LIMIT = 20;
   localparam logic [95:0] DAC_END = {96{1'b1}};
   localparam logic [63:0] CFG_END = {64{1'b1}};
+  localparam int KEY_COUNT = 1 << 13;
 
   // DUT PORTS
   logic        core_clk;
@@ -151,6 +152,68 @@ module dpd_tb;
   int       packet_length;
   int       packet_position;
   bit       read_answered;
+
+  // WORDS NOT GIVEN
+  logic [15:0] remembered_word [0:KEY_COUNT-1];
+  int          remembered_edge [0:KEY_COUNT-1];
+
+  function automatic bit remembers(input logic [63:0] cfg_event);
+    return cfg_event[17];
+  endfunction
+
+  function automatic bit repeats(input logic [63:0] cfg_event);
+    return cfg_event[18];
+  endfunction
+
+  function automatic int word_key(input logic [63:0] cfg_event);
+    return int'(cfg_event[31:19]);
+  endfunction
+
+  // The word that a line expects. A word not given is taken as seen and stored under its key.
+  task automatic expected_chain_word(input int edge_index, input logic [63:0] cfg_event, output logic [15:0] data,
+                                     output string shown);
+    data = cfg_event[15:0];
+    shown = $sformatf("%h", data);
+    if (remembers(cfg_event)) begin
+      if ($isunknown(cfg_out_data)) begin
+        report_mismatch(edge_index, $sformatf("cfg_out: a word not given must be known, got data=%h", cfg_out_data));
+      end
+      data = cfg_out_data;
+      shown = $sformatf("(not given, remembered under key %0d)", word_key(cfg_event));
+      remembered_word[word_key(cfg_event)] = cfg_out_data;
+      remembered_edge[word_key(cfg_event)] = edge_index;
+    end else if (repeats(cfg_event)) begin
+      data = remembered_word[word_key(cfg_event)];
+      shown = $sformatf("%h (the word under key %0d, read at edge %0d)", data, word_key(cfg_event),
+                        remembered_edge[word_key(cfg_event)]);
+    end
+  endtask
+
+  // A key is remembered once, by a line before every line that compares with it
+  task automatic check_word_keys();
+    bit known [0:KEY_COUNT-1];
+
+    for (int i = 0; i < cfg_event_count; i++) begin
+      if (remembers(cfg_events[i]) && repeats(cfg_events[i])) begin
+        vector_error($sformatf("cfg.hex line %0d has both bits 17 and 18 set", i));
+      end else if (remembers(cfg_events[i])) begin
+        if (known[word_key(cfg_events[i])]) begin
+          vector_error($sformatf("cfg.hex line %0d remembers key %0d again", i, word_key(cfg_events[i])));
+        end
+        known[word_key(cfg_events[i])] = 1'b1;
+      end else if (repeats(cfg_events[i])) begin
+        if (!known[word_key(cfg_events[i])]) begin
+          vector_error($sformatf("cfg.hex line %0d compares with key %0d, which no line before it remembers",
+                                 i, word_key(cfg_events[i])));
+        end
+      end else if (cfg_events[i][31:19] != 0) begin
+        vector_error($sformatf("cfg.hex line %0d has a key in bits 31:19 but neither bit 17 nor 18 set", i));
+      end
+      if ((remembers(cfg_events[i]) || repeats(cfg_events[i])) && cfg_events[i][15:0] != 0) begin
+        vector_error($sformatf("cfg.hex line %0d gives data for a word that it marks as not given", i));
+      end
+    end
+  endtask
 
   // REPORTING
   task automatic finish_run();
@@ -321,11 +384,12 @@ module dpd_tb;
     if (cfg_event_count < 0) begin
       setup_failure("cfg.hex has no end line");
     end
+    // Bits 31:17 are zero for a word that the model gives. Bit 17 marks a word that it does not give, which
+    // the bench remembers under the key in bits 31:19. Bit 18 marks a word that must equal the one remembered
+    // under that key. Bits 15:0 are zero in both.
+    check_word_keys();
     last_edge = -1;
     for (int i = 0; i < cfg_event_count; i++) begin
-      if (cfg_events[i][31:17] != 0) begin
-        vector_error($sformatf("cfg.hex line %0d has bits 31:17 set", i));
-      end
       if (int'(cfg_events[i][63:32]) <= last_edge) begin
         vector_error($sformatf("cfg.hex line %0d: edge %0d is not after the line before", i, cfg_events[i][63:32]));
       end
@@ -533,6 +597,8 @@ module dpd_tb;
     bit vector_judged;
     logic [95:0] dac_event;
     logic [63:0] cfg_event;
+    logic [15:0] cfg_expected;
+    string cfg_shown;
     int arrival;
     int latency;
 
@@ -583,9 +649,10 @@ module dpd_tb;
     if (vector_judged) begin
       cfg_event = cfg_events[cfg_event_index];
       if (cfg_event_index < cfg_event_count && int'(cfg_event[63:32]) == edge_index) begin
-        if (cfg_out_valid !== 1'b1 || cfg_out_sop !== cfg_event[16] || cfg_out_data !== cfg_event[15:0]) begin
-          report_mismatch(edge_index, $sformatf("cfg_out: expected valid=1 sop=%b data=%h, got valid=%b sop=%b data=%h",
-                                                cfg_event[16], cfg_event[15:0], cfg_out_valid, cfg_out_sop, cfg_out_data));
+        expected_chain_word(edge_index, cfg_event, cfg_expected, cfg_shown);
+        if (cfg_out_valid !== 1'b1 || cfg_out_sop !== cfg_event[16] || cfg_out_data !== cfg_expected) begin
+          report_mismatch(edge_index, $sformatf("cfg_out: expected valid=1 sop=%b data=%0s, got valid=%b sop=%b data=%h",
+                                                cfg_event[16], cfg_shown, cfg_out_valid, cfg_out_sop, cfg_out_data));
         end else begin
           cfg_matched++;
         end
