@@ -1,3 +1,5 @@
+from typing import NamedTuple
+
 import numpy as np
 
 import dpd_arith as arith
@@ -6,8 +8,8 @@ from dpd_arith import (FRAME, SLOTS, TRAIN_CAPTURE, rnd, sat, forward, inverse, 
                        predistort, block_datapath, train, bitrev5, forward_input_index, forward_output_bin,
                        inverse_output_index, stage_orders)
 
-__all__ = ["LATENCY", "Stimulus", "simulate", "rnd", "sat", "forward", "inverse", "equalize", "output_round",
-           "pd_index", "predistort", "block_datapath", "train", "bitrev5", "forward_input_index",
+__all__ = ["LATENCY", "NotGiven", "Stimulus", "simulate", "rnd", "sat", "forward", "inverse", "equalize",
+           "output_round", "pd_index", "predistort", "block_datapath", "train", "bitrev5", "forward_input_index",
            "forward_output_bin", "inverse_output_index", "stage_orders"]
 
 LATENCY = 169
@@ -22,6 +24,13 @@ ERROR_SHORT = 1 << 2
 ERROR_WRITE_DROP = 1 << 3
 ERROR_ARM_DROP = 1 << 4
 ERROR_PACKET_DROP = 1 << 5
+
+
+class NotGiven(NamedTuple):
+    """A training RAM word left by a run that a reset ended. Its value is not known, but every read of the same
+    address returns it until the next arm."""
+    arm: int
+    address: int
 
 
 # STIMULUS
@@ -103,6 +112,10 @@ class Register:
             return min(value + 1, self.saturate)
         raise ValueError(op)
 
+    def cut(self, edge):
+        """A reset at edge: an update still due lands before it or not at all."""
+        self.events = [(low, min(high, edge - 1), op, arg) for low, high, op, arg in self.events]
+
     def value(self, edge):
         """Value held just before edge (after edge - 1), and whether it is settled."""
         value = 0
@@ -160,6 +173,7 @@ class Result:
         self.problems = []
         self.blocks = []
         self.trainings = []
+        self.interrupted = []
         self.latched = []
         self.resets = []
         self.realignments = []
@@ -181,6 +195,8 @@ class Macro:
         self.reset_state()
         self.ram_capture = None
         self.ram_result = None
+        self.ram_given = True
+        self.arms = 0
 
     def reset_state(self):
         names = ("active", "pending", "busy", "done", "aligned", "error", "drop", "lag", "fb_delay")
@@ -256,9 +272,21 @@ class Macro:
     def enter_reset(self, edge):
         self.result.resets.append(edge)
         self.discard_outputs(edge + 1)
+        self.end_training(edge)
         for name, register in self.registers.items():
+            register.cut(edge)
             register.add(edge, edge, "assign", 0)
         self.reset_state()
+
+    def end_training(self, edge):
+        # A run that may not have written all its results by the reset leaves both RAMs undefined
+        engine = self.engine
+        if engine is None or (engine["state"] == "computing" and edge > engine["complete"] + TRAIN_BOUND):
+            return
+        self.ram_given = False
+        self.result.interrupted.append(dict(edge=edge, state=engine["state"], arm=engine["arm"]))
+        if engine["state"] == "computing":
+            self.result.trainings[-1]["interrupted"] = edge
 
     def discard_outputs(self, first):
         for out_edge in [t for t in self.outputs if t >= first]:
@@ -417,12 +445,13 @@ class Macro:
             self.registers[name].add(complete, complete + TRAIN_BOUND, "assign", value)
         self.ram_capture = (y, fb)
         self.ram_result = words
+        self.ram_given = True
         self.result.trainings.append(dict(engine))
 
     # CONFIGURATION CHAIN
 
     def emit(self, edge, sop, data):
-        self.result.cfg.append((edge + 1, int(sop), data & 0xFFFF))
+        self.result.cfg.append((edge + 1, int(sop), data if isinstance(data, NotGiven) else data & 0xFFFF))
 
     def drop(self, low, high=None):
         high = low if high is None else high
@@ -532,7 +561,8 @@ class Macro:
                 return
             self.event("busy", edge, "assign", 1, exact=True)
             self.event("done", edge, "assign", 0, exact=True)
-            self.engine = {"state": "armed", "limit": edge + 4 - self.inst_id, "sent": edge}
+            self.arms += 1
+            self.engine = {"state": "armed", "limit": edge + 4 - self.inst_id, "sent": edge, "arm": self.arms}
         elif opcode == pk.REGISTER_WRITE:
             address = words[0] & 0xFFF
             if address == pk.FB_DELAY:
@@ -549,6 +579,8 @@ class Macro:
             if self.ram_capture is None:
                 self.result.problems.append(f"read of training RAM address {address:#x} at {edge} before any run")
                 return 0
+            if not self.ram_given:
+                return NotGiven(self.arms, address)
             if address < 0x800:
                 y, fb = self.ram_capture
                 data = y if address < 0x600 else fb
