@@ -804,7 +804,7 @@ def run_train_late(mem_taps):
 
 
 def run_errors(mem_taps):
-    case = Case("errors", 1, 14000, mem_taps, 1010, strobes=False)
+    case = Case("errors", 1, 60000, mem_taps, 1010, strobes=False)
     stim = case.stim
     me = case.inst
     rng = case.rng
@@ -884,12 +884,14 @@ def run_errors(mem_taps):
     earlier_reads = len(case.reads)
     early = swap_before_realignment(case, after_third)
     at_done = realignment_at_swap_done(case, early["latch"])
+    ended = reset_during_training(case, mem_taps, at_done["realign"])
 
     result = checked(case, mem_taps)
     case.finish(last_event(result))
     result = checked(case, mem_taps)
     check_swap_before_realignment(result, early)
     check_realignment_at_swap_done(result, at_done)
+    check_reset_during_training(case, result, ended)
     assert read_values(result, first_error, 2) == [ERROR_OVERFLOW | ERROR_SHORT, 0], read_values(result, first_error, 2)
     assert read_values(result, first_clear, 2) == [0, 0]
     assert read_values(result, second_error, 2) == [ERROR_STROBE, 0], read_values(result, second_error, 2)
@@ -974,6 +976,106 @@ def check_realignment_at_swap_done(result, note):
     assert ("swap", note["back"], 0) in result.latched, result.latched
     sets = {block["start"]: block["set"] for block in result.blocks if block["samples"]}
     assert sets[note["realign"]] == 1 and sets[note["back"]] == 0
+
+
+# A run takes 22,059 cycles after the captures with three taps, at one product a cycle: 33 x 224 for the lag
+# search, then 54 x 222 for the sums. The first reset lasts one cycle, the shortest reset, and falls in the
+# middle of the sums at an edge at which a sum is still on its way to the result RAM. Not every edge of the
+# sums leaves one in flight.
+SUMS_RESET = 13950
+SUMS_RESET_WIDTH = 1
+CAPTURE_RESET = 100
+CAPTURE_RESET_WIDTH = 1
+
+
+def reset_during_training(case, mem_taps, anchor):
+    """A run ended by a one-cycle reset in the middle of its sums, a second run ended by a reset during its
+    capture, and a full run after both. The model does not give the words that an ended run leaves in the
+    training RAMs, so each is read twice with no arm between and the bench holds the second read to the first.
+    The first read after each reset is the one of the result RAM. anchor is a boundary of the strobe grid."""
+    stim = case.stim
+    stim.strobes(anchor, stim.edges)
+    quiet = max(case.cursor, int(np.flatnonzero(stim.smp_valid).max()))
+
+    # ended in the sums
+    boundary = boundary_at_or_after(quiet + 64, anchor)
+    result = armed_run(case, mem_taps, boundary, 5)
+    training = result.trainings[-1]
+    low = training["complete"] + SUMS_RESET
+    stim.reset(low, low + SUMS_RESET_WIDTH)
+    words = len(training["words"])
+    sums = reads_after_reset(case, low + SUMS_RESET_WIDTH + RESET_DEPTH, 4 * words + 5)
+
+    # ended in the capture
+    boundary = boundary_at_or_after(case.cursor + 64, anchor)
+    armed_run(case, mem_taps, boundary, 9)
+    low = boundary + LATENCY + CAPTURE_RESET
+    stim.reset(low, low + CAPTURE_RESET_WIDTH)
+    capture = reads_after_reset(case, low + CAPTURE_RESET_WIDTH + RESET_DEPTH, 16)
+
+    # a full run afterwards
+    lag = 12
+    boundary = boundary_at_or_after(case.cursor + 64, anchor)
+    result = armed_run(case, mem_taps, boundary, lag)
+    training = result.trainings[-1]
+    status = case.read(pk.STATUS, 5, at=training["complete"] + TRAIN_BOUND + 1)
+    full = [case.read(pk.RESULT, 4 * words + 8),
+            case.read(pk.CAPTURE_OUTPUT, 16),
+            case.read(pk.CAPTURE_FEEDBACK + 2 * 248, 16)]
+    return dict(sums=sums, capture=capture, status=status, full=full, words=words, lag=lag)
+
+
+def armed_run(case, mem_taps, boundary, lag):
+    """Arms the engine to latch at boundary, with traffic for its capture and the amplifier's feedback placed
+    so that the lag search finds lag (0 to 16, FB_DELAY 0)."""
+    me = case.inst
+    case.block_traffic(boundary - 64, 14, [THREE_IN_FOUR])
+    case.send(pk.arm(me), at=boundary - 4 + me)
+    result = checked(case, mem_taps, allow=("still capturing",))
+    dac = [d for d in result.dac if d[0] >= boundary]
+    edges = [edge for edge, *_ in dac]
+    first = next(i for i, edge in enumerate(edges) if edge >= boundary + LATENCY)
+    anchor = first - lag
+    shift = boundary + LATENCY - edges[anchor]
+    assert anchor > 0 and shift >= 0 and edges[anchor - 1] + shift < boundary + LATENCY
+    fb_real, fb_imag = power_amplifier([d[2] for d in dac], [d[3] for d in dac])
+    for i in range(anchor - 4, first + arith.TRAIN_CAPTURE + 8):
+        case.stim.feedback(edges[i] + shift, fb_real[i], fb_imag[i])
+    return checked(case, mem_taps, allow=("still capturing",))
+
+
+def reads_after_reset(case, after, result_slots):
+    """Reads of the result RAM, from edge after, and of both captures, then the same again, then the
+    registers. The result read starts at the last word of sum 0, so that its first two slots come from two
+    sums."""
+    reads = [(pk.RESULT + 3, result_slots), (pk.CAPTURE_OUTPUT, 16), (pk.CAPTURE_FEEDBACK + 2 * 240, 16)]
+    first = [case.read(address, slots, at=after if i == 0 else None) for i, (address, slots) in enumerate(reads)]
+    second = [case.read(address, slots, at=case.cursor + 200 if i == 0 else None)
+              for i, (address, slots) in enumerate(reads)]
+    status = case.read(pk.STATUS, 5)
+    return dict(first=first, second=second, status=status)
+
+
+def check_reset_during_training(case, result, note):
+    ended = result.interrupted
+    assert [item["state"] for item in ended] == ["computing", "capturing"], ended
+    assert [training.get("interrupted") for training in result.trainings] == [ended[0]["edge"], None]
+    slots = {edge: slots for edge, _, slots in case.reads}
+    for key in ("sums", "capture"):
+        reads = note[key]
+        first = [read_values(result, edge, slots[edge]) for edge in reads["first"]]
+        second = [read_values(result, edge, slots[edge]) for edge in reads["second"]]
+        assert first == second and all(isinstance(word, NotGiven) for words in first for word in words)
+        status = read_values(result, reads["status"], 5)
+        assert status[0] & 0xC == 0 and status[3] == 0, status
+    training = result.trainings[-1]
+    assert training["lag"] == note["lag"], training["lag"]
+    status = read_values(result, note["status"], 5)
+    assert status[0] & 0xC == 0x8 and status[3] == note["lag"], status
+    sums = read_values(result, note["full"][0], 4 * note["words"] + 8)
+    assert all(isinstance(word, int) for word in sums) and sums[-8:] == [0] * 8
+    case.notes.append(f"runs ended by resets at {ended[0]['edge']} (sums) and {ended[1]['edge']} (capture), "
+                      f"a full run with lag {training['lag']} after them")
 
 
 def run_startup(mem_taps):

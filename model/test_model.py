@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dpd_arith as arith
 import dpd_packets as pk
 import gen_cases as gen
-from dpd_model import LATENCY, ERROR_OVERFLOW, Stimulus, simulate
+from dpd_model import LATENCY, ERROR_OVERFLOW, NotGiven, Stimulus, simulate
 
 SQRT_HALF = np.sqrt(0.5)
 TAPS = 3  # the design's MEM_TAPS, the model's default
@@ -417,3 +417,24 @@ def test_unsettled_read_is_reported():
     header = case.read(pk.ERROR, 1, at=start + 24 + 64)
     result = simulate(case.stim)
     assert not result.problems and gen.read_values(result, header, 1) == [ERROR_OVERFLOW]
+
+
+def test_reset_ends_training_run():
+    case, start = loaded_case(1)
+    boundary = gen.boundary_at_or_after(case.cursor + 64)
+    result = gen.armed_run(case, TAPS, boundary, 5)
+    complete = result.trainings[-1]["complete"]
+    case.stim.reset(complete + 100, complete + 101)
+    after = complete + 101 + 3
+    reads = [case.read(pk.RESULT, 8, at=after), case.read(pk.STATUS, 4), case.read(pk.RESULT, 8)]
+    second = gen.boundary_at_or_after(case.cursor + 64)
+    case.send(pk.arm(1), at=second - 3)
+    case.stim.reset(second + LATENCY + 20, second + LATENCY + 22)
+    later = case.read(pk.RESULT, 8, at=second + LATENCY + 40)
+    result = simulate(case.stim)
+    assert not result.problems
+    assert [item["state"] for item in result.interrupted] == ["computing", "capturing"]
+    first, status, again = (gen.read_values(result, edge, slots) for edge, slots in zip(reads, (8, 4, 8)))
+    assert first == again == [NotGiven(1, pk.RESULT + i) for i in range(8)]
+    assert status[0] & 0xC == 0 and status[1:] == [0, 0, 0]
+    assert gen.read_values(result, later, 8) == [NotGiven(2, pk.RESULT + i) for i in range(8)]
