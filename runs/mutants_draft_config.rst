@@ -4,18 +4,22 @@ Survivors in the configuration logic
 Three more draws of the mutation check on release 1.1 (``--seed 11``, ``12`` and ``13``) left five survivors
 in ``u_config``. Four of them change a value that the interface defines at a port, in cases that the bench
 did not drive. We added those cases to the ``chain`` and ``errors`` runs, and each of the four now fails
-one of them. The fifth, mutant 97 of seed 12, also changes a port, but only where the clean RTL itself
-returns a wrong read word. It stays a survivor, and the fault is listed at the end of this note.
+one of them. The fifth, mutant 97 of seed 12, changed a port only where the RTL of release 1.1 itself
+returned a wrong read word after a reset in the middle of a training run. The ``errors`` run now drives that
+case and fails on the RTL of release 1.1, which is listed as a miss at the end of this note. With the
+engine's pipeline reset at reset, mutant 97 changes no port that our runs show, and it stays a survivor.
 
 We applied each mutant by hand to a copy of ``rtl/`` and built the bench on it with Verilator, with the
 flags that sign-off uses, then ran all eleven runs with ``+period_ns=1``. Each mutant below fails only the
-run named in its section. Every run passes on the clean RTL.
+run named in its section, with the same line on the RTL of release 1.1 (commit 987737d) and on the RTL of
+commit c668141, which resets the engine's pipeline. On the clean RTL of commit c668141 every run passes. On
+the clean RTL of release 1.1 every run but ``errors`` passes.
 
 =====================  =========================  ====================  ========================
 mutant                 behaviour                  run that fails        first failing line
 =====================  =========================  ====================  ========================
 seed 11, 96            read header during reset   ``chain``             edge 994
-seed 12, 97            engine clock gate held on  none                  (survivor)
+seed 12, 97            engine clock gate held on  none                  (survivor, no proof)
 seed 11, 99            swap before its limit      ``errors``            edge 4875
 seed 13, 21            swap done at realignment   ``errors``            edge 5142
 seed 13, 109           read length                ``chain``             edge 881
@@ -44,16 +48,46 @@ Mutant 97 of seed 12: training engine clock always enabled
 ----------------------------------------------------------
 
 ``read_active`` is held high, so once the reset has ended the training engine's clock gate stays open.
-The plan (Training engine) opens the gate only while the engine is armed, busy or serving a chain read.
-From our reading of ``dpd_train``, an open gate after a completed run changes nothing that the interface
-defines, because the pipeline is then empty and every engine register that loads while the engine is idle
-either holds a value that is not used in that state or is loaded again before use. After a reset in the
-middle of a run this does not hold. A differential simulation of the clean RTL against the mutant found a
-port that differs there, and the clean RTL is the one that is wrong (see Weakness found). We added no run
-for this mutant and have no argument for it, so it stays a survivor.
+The plan (Training engine) opens the gate only while the engine is armed, busy or serving a chain read, so
+the mutant changes only when the engine's registers and RAMs are clocked.
+
+On the RTL of release 1.1 the mutant changed a port after a reset in the middle of the sums. The clean RTL
+returned a wrong result word there and the mutant the right one, because its open gate drains the pipeline
+right after the reset (see the miss at the end of this note). The ``errors`` run now fails on the clean RTL
+of release 1.1 and passes on the mutant. On the RTL of commit c668141, where the reset empties the
+pipeline, all eleven runs pass on the mutant.
+
+We tried to prove that the mutant changes no port on the RTL of commit c668141. The miter holds
+``dpd_config`` and ``dpd_train`` twice, the clean pair and the mutant pair, with every input of the pair
+free in every cycle and a start of zeros. The pair drives every path from ``read_active`` to a port, since
+the engine's outputs go only to ``dpd_config``. The clock gate is an ICG whose latch is open while
+``core_clk`` is low, and its enable (``clock_enable | reset``) and ``scan_en`` settle before the rising edge.
+A register on the gated clock therefore loads at a rising edge exactly when the enable or ``scan_en`` was high
+before it, and the proof copy of ``dpd_train`` turns each such register into one on ``core_clk`` with that
+enable. The two RAMs act only on a clocked edge with the chip enable high, and we kept them out of the
+state. A read returns the tracked word when it reads address A, a free constant, and a free value otherwise,
+the same value to both pairs when both read the same address in the same edge. The miter fails when a port
+of the pair differs in any cycle, or when both pairs read the same address in the same edge and get
+different words. Every run of the real pairs is a run of this model, with A the first address at which
+their reads disagree, so a proof on it would hold for the real RAMs. A second miter instead requires the RAM
+pins of both pairs to agree at every access, with a free read word.
+
+=====================================  =========================================================
+miter                                  ``pdr`` in ``yosys-abc``
+=====================================  =========================================================
+mutant 97, every port                  undecided after 1,200 s (frame 173), also after ``scorr``
+mutant 97, every RAM pin in lock-step  fails at frame 176 (75 s, after ``scorr``)
+``read_live`` stuck at 0, every port   fails at frame 8 (7.7 s), ``cfg_out_data`` 0200 against 0000
+=====================================  =========================================================
+
+The nearby mutant keeps the gate open only for the read's header, so a RAM slot of the read comes back as
+zero. The counterexample of the lock-step miter, replayed in simulation, is a one-cycle reset during a
+capture with a feedback word waiting for the capture RAM (see the weakness at the end of this note). The
+clean pair writes the word at the next opening of the gate, and the mutant right after the reset. No port
+differs up to that frame. Since the proof on the ports did not finish, mutant 97 stays a survivor.
 
 Hand edit: ``assign read_active = read_header || read_live;`` became
-``assign read_active = 1'b1 || read_live;``. All eleven runs pass on it.
+``assign read_active = 1'b1 || read_live;``. All eleven runs pass on it, on both RTLs.
 
 Mutant 99 of seed 11: a realignment completes every waiting swap
 ----------------------------------------------------------------
@@ -116,37 +150,49 @@ are filled with the next register values (``INFO`` first)::
 Hand edit: ``read_remaining <= read_remaining - 9'd1;`` became
 ``read_remaining <= (read_remaining - 9'd1) | 9'd2;``.
 
-Weakness found: first result word after a reset in the accumulation
--------------------------------------------------------------------
+Miss: result word lost after a reset in the sums
+------------------------------------------------
 
-The differential simulation for mutant 97 drove the ``train_late`` stimulus with ``rst_n`` low for three
-edges during the run and then read eight words of the result RAM (address 0x800) twice, 200 edges apart,
-with no arm in between. On the clean RTL the first read returns a wrong word in slot 0, and the second read
-returns the word that the RAM holds. With ``rst_n`` low from edge 15000::
+The interface (Reset) says that a reset during a training run ends the run, that nothing is written to the
+capture or result RAM after edge a + 3, and that two reads of the same words with no arm between them return
+the same data. The model does not give those words. A line of ``cfg.hex`` can therefore mark a chain word as
+not given. The bench remembers the word that it sees there under a key, and a later line holds the word that
+it sees to the remembered one. A compare with a key that no earlier line remembers is a vector error.
 
-    clean  read 1: 7abe 0180 0000 0000 b418 003d 18f0 ffce
-    clean  read 2: 9ac6 0180 0000 0000 b418 003d 18f0 ffce
-    mutant both:   9ac6 0180 0000 0000 b418 003d 18f0 ffce
+``reset_during_training`` in the ``errors`` run arms the engine with the amplifier's feedback at a lag of 5.
+The captures are complete at C = 5864, and ``rst_n`` is low for the single edge C + 13,950 = 19814, in the
+middle of the sums. From b + 3 = 19818 the run reads the result RAM from 0x803 (221 slots) and 16 words of
+each capture, then the same three reads again from 200 edges later, and then ``STATUS``, which shows
+``train_busy`` and ``train_done`` low and ``LAG`` at 0. A second run is ended by a one-cycle reset 100 edges into its capture
+(``rst_n`` low at 20920), and is read the same way. A third run, with a lag of 12, completes and its results
+are read as the model gives them. On the RTL of release 1.1 the second result read after the first reset
+disagrees with the first::
 
-The interface (Reads) says that slot i carries the word at address A + i, and the RAM is not written while
-the engine is idle, so both reads must agree. The reset stops the engine in the middle of a pass, but its
-multiply-accumulate pipeline still holds a sum write (``stage_kind`` and ``write_pending`` have no reset),
-and the clock gate closes as soon as the reset ends. The next opening of the gate, which is the read,
-drains that write. The write takes the single port of the result RAM in the edge of slot 0's read, so the
-read is lost and the slot returns the RAM's previous output, a word of another sum. With the gate held
-open, the pipeline drains right after the reset and both reads agree.
+    MISMATCH edge 20297: cfg_out: expected valid=1 sop=0 data=5ddf (the word under key 1, read at edge 19826), got valid=1 sop=0 data=f88f
 
-In this stimulus the engine captures from edge 1799, correlates from 2309, accumulates from 10131 and
-drains from 24359 to 24365. Resets with ``rst_n`` falling at 17 edges from 10200 to 24355 gave the wrong
-slot. Resets falling at 2000, 2400, 5000, 10000 and 10128 (capture and correlation) and at 24358, 24360,
-24362 and 24366 (drain and after) did not. A read placed 2,000 edges after the reset at 15000 gave the same
-wrong word.
+Slot 1 of the first read (address 0x804) returned 5ddf, the word of address 0x800, and the second read
+returned f88f. The reset leaves a sum's write in the engine's pipeline (``stage_kind`` and ``write_pending``
+have no reset), and the gate closes as soon as the reset ends. The read reopens the gate, the write takes
+the single port of the result RAM in the edge of a slot's read, and the slot returns the RAM's previous
+output. The run passes with the engine's pipeline reset at reset (commit c668141). That RTL change is not
+on this branch, so ``errors`` stays a failing run here until it is merged.
 
-No bench run shows this yet. The interface does not define the result words after a run that a reset
-interrupted, so the model cannot give the expected words, and the bench compares every chain word with
-the model. A run for it needs a model of a reset while the engine is busy and a bench rule that two reads
-of the same training RAM words with no arm between them return the same words. Such a run fails on the
-clean RTL, so it also needs an entry in the pending list. The RTL is unchanged.
+Whether the first read shows the lost word depends on the reset's edge. A private simulation moved a
+one-cycle reset over the 130 edges from C + 13,871 to C + 14,000. A first read from 0x800 showed a wrong
+word for 57 of them, and a read from 0x803 for 85, since its second slot starts the next sum. Our first
+choice, a reset at C + 14,000, fell between the sums of a pass, left no write in flight, and passed on the
+RTL of release 1.1.
+
+Weakness found: capture word written after a one-cycle reset
+------------------------------------------------------------
+
+On the RTL of commit c668141, a one-cycle reset during a capture can fall in the edge in which a pair of
+feedback samples waits for the capture RAM (``feedback_pending``). The reset returns the engine to idle in that
+one edge, the gate closes, and the word is written at the next opening of the gate, after edge a + 3. In
+the ``errors`` run this happens at the second reset, and the word is written at edge 20926, the first gated
+edge of the read whose header is sampled at 20924. The first RAM access of a read comes one edge later, so
+neither read in the run sees a difference, and the run passes. This does not meet the interface's rule that
+nothing is written after a + 3. We have no proof that no port can show it.
 
 Figures
 -------
@@ -155,12 +201,16 @@ Figures
 figure                         before                      after
 =============================  ==========================  ==========================
 ``chain`` run                  878 edges, 623 chain words  1,076 edges, 660 chain words
-``errors`` run                 4,833 edges, 1,846 outputs  5,459 edges, 2,040 outputs
-RTL simulation, eleven runs    1.032 s                     1.048 s
-coverage, lines                99.8% (992/994)             99.8% (992/994)
-coverage, branches             99.6% (476/478)             99.6% (476/478)
+``errors`` run                 4,833 edges, 1,846 outputs  54,158 edges, 2,910 outputs
+RTL simulation, eleven runs    1.032 s                     0.794 s (shared machine)
+coverage, lines                99.8% (992/994)             99.8% (1000/1002)
+coverage, branches             99.6% (476/478)             99.585% (480/482)
 =============================  ==========================  ==========================
 
-The figures after come from ``signoff run signoff/dpd.toml --only design,bench,coverage``, which passed
-14 of 14 bench items. We did not run the mutants check. The hand-applied mutants, the differential
-simulation and their scripts are under the build folder and are not part of the repository.
+The figures after come from ``signoff run signoff/dpd.toml --only design,bench,coverage`` on a copy of this
+branch with ``dpd_train.sv`` of commit c668141, which passed 14 of 14 bench items. The counts differ from
+before because that RTL has two more lines and four more branches. The two uncovered items are the same
+``default`` arms of ``dpd_fft_stage``, and 480 of 482 branches is 99.585%, a little above the 99.582% of
+476 of 478. The ``errors`` run takes 54,158 edges, 0.4 s, because two of its three training runs wait for
+the sums. We did not run the mutants check. The hand-applied mutants, the differential simulations, the
+miters and their scripts are under the build folder and are not part of the repository.
