@@ -411,8 +411,6 @@ class Macro:
         fb = np.array(engine["fb"], dtype=np.int64)
         lag, words = train(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1], self.mem_taps)
         engine.update(state="computing", complete=complete, lag=lag, words=words)
-        if self.reg("fb_delay", complete + 1) != engine["delay"]:
-            self.result.problems.append("FB_DELAY changed during a capture")
         for name, value in (("busy", 0), ("done", 1), ("lag", lag & 0xFFFF)):
             self.registers[name].add(complete, complete + TRAIN_BOUND, "assign", value)
         self.ram_capture = (y, fb)

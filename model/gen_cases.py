@@ -588,6 +588,10 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
         case.send(pk.register_write(pk.FB_DELAY, delay, me), at=start + 8)
     boundary = start + 32 * 3
     case.send(pk.arm(me), at=boundary - 4 + me)
+    # FB_DELAY changed in the first edges after the latching boundary leaves this capture alone
+    moved = (delay + 96) % 256
+    moved_write = case.send(pk.register_write(pk.FB_DELAY, moved, me), at=max(case.cursor, boundary - 1))
+    assert moved_write <= boundary + 2
     busy_read = case.read(0x400, 8, at=boundary + 20, fill=0x7777)
     case.read(pk.STATUS, 1)
     case.send(pk.arm(me), at=boundary + 60)
@@ -600,7 +604,7 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
 
     after = complete + TRAIN_BOUND + 1
     case.read(pk.STATUS, 5, at=after)
-    case.read(pk.FB_DELAY, 1)
+    delay_read = case.read(pk.FB_DELAY, 1)
     case.read(pk.CAPTURE_OUTPUT, 16)
     case.read(pk.CAPTURE_OUTPUT + 2 * 248, 16)
     case.read(pk.CAPTURE_FEEDBACK, 16)
@@ -625,6 +629,7 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
     assert words_out[busy_read + 2] & 0x8000
     status = read_values(result, after, 5)
     assert status[0] == 0x19 and status[1] & ERROR_ARM_DROP and status[3] == lag & 0xFFFF, status
+    assert training["delay"] == delay and read_values(result, delay_read, 1) == [moved]
 
     # the marks and the window start both show in the sums
     y = np.array(training["y"])
@@ -633,8 +638,8 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
     assert unmarked != training["words"]
     wrapped = wrapped_window_sums(y, fb, lag, mem_taps)
     assert wrapped != training["words"][-3 * mem_taps:]
-    case.notes.append(f"lag {lag}, FB_DELAY {delay}, feedback {shift} cycles after the DAC, captures complete at "
-                      f"{complete}, {words} result words")
+    case.notes.append(f"lag {lag}, FB_DELAY {delay} (then {moved} after edge {moved_write}), feedback {shift} "
+                      f"cycles after the DAC, captures complete at {complete}, {words} result words")
     if second is not None:
         second_check(case, result, second_note)
     return case, result

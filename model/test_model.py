@@ -406,6 +406,21 @@ def test_realignment_discards_and_restarts():
     assert not [s for s in kept if realign + 2 - LATENCY < s < realign]
 
 
+def test_fb_delay_held_from_latch():
+    case, start = loaded_case(0)
+    case.send(pk.register_write(pk.FB_DELAY, 40, 0), at=start + 4)
+    boundary = start + 64
+    case.send(pk.arm(0), at=boundary - 4)
+    assert case.send(pk.register_write(pk.FB_DELAY, 200, 0), at=boundary - 1) == boundary + 1
+    case.block_traffic(start, 24, [gen.THREE_IN_FOUR])
+    for edge in range(boundary, 3600):
+        case.stim.feedback(edge, edge % 7, -(edge % 5))
+    result = simulate(case.stim)
+    assert not result.problems, result.problems
+    training = result.trainings[0]
+    assert training["delay"] == 40 and training["fb_edges"][0] == boundary + LATENCY + 40
+
+
 def test_unsettled_read_is_reported():
     case, start = loaded_case(0)
     case.samples(start, list(range(25)), gen.gaussian(case.rng, 25))
