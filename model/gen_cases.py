@@ -596,6 +596,7 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
     case.read(pk.STATUS, 1)
     case.send(pk.arm(me), at=boundary + 60)
     marks = {0: (2047, -2048), 1: (-1700, 1900), 100: (-2048, -2048), 254: (1800, 1750), 255: (-2048, -1024)}
+    marks.update({36 + 18 * k: value for k, value in enumerate(LIMIT_MARKS)})
     first = checked(case, mem_taps, allow=("still capturing",))
     shift = feedback_for_lag(case, first, boundary, delay, lag, marks)
     result = checked(case, mem_taps)
@@ -638,6 +639,9 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
     assert unmarked != training["words"]
     wrapped = wrapped_window_sums(y, fb, lag, mem_taps)
     assert wrapped != training["words"][-3 * mem_taps:]
+    z = fb[lag + arith.SUM_FIRST:lag + arith.SUM_LAST + 1]
+    reached = basis_limits(z[:, 0], z[:, 1])
+    assert all(values == LIMIT_VALUES for values in reached), reached
     case.notes.append(f"lag {lag}, FB_DELAY {delay} (then {moved} after edge {moved_write}), feedback {shift} "
                       f"cycles after the DAC, captures complete at {complete}, {words} result words")
     if second is not None:
@@ -725,6 +729,23 @@ def two_path_feedback(case, result, boundary, delay, lag, echo_lag, ratio=0.9):
                 case.stim.feedback(first_edge + j, real[j], imag[j])
             return float(scale), ratio
     raise SystemExit(f"{case.name}: no feedback scale separates the lag search from a misread bit 13")
+
+
+# Feedback samples whose order 1 and order 2 basis parts round to one inside, onto and one past each limit of
+# the 12-bit saturation. Near full scale e(z) is about 2048, so both orders stay close to z.
+LIMIT_MARKS = [(-2047, -70), (-70, -2047), (-2048, -30), (-54, -2048), (1397, 2047), (1397, -2048),
+               (1398, 2047), (1168, 2046), (1171, 2043), (1167, -2048)]
+LIMIT_VALUES = {-2049, -2048, -2047, 2046, 2047, 2048}
+
+
+def basis_limits(real, imag):
+    """Values near the saturation limits that the rounded order 1 and order 2 parts take before saturation."""
+    real = np.asarray(real, dtype=np.int64)
+    imag = np.asarray(imag, dtype=np.int64)
+    energy = np.minimum(arith.rnd(real * real + imag * imag, 11), 4095)
+    first = [arith.rnd(part * energy, 11) for part in (real, imag)]
+    second = [arith.rnd(arith.sat(part, 12) * energy, 11) for part in first]
+    return [set(np.concatenate(parts).tolist()) & LIMIT_VALUES for parts in (first, second)]
 
 
 def replace_marks(fb, marks):

@@ -313,6 +313,15 @@ def test_misread_lag_search():
     assert gen.misread_lag(metrics, 13) == 5 and gen.misread_lag(metrics, 13, alternate=True) == -7
 
 
+def test_basis_saturation_limits():
+    real, imag = np.array(gen.LIMIT_MARKS).T
+    orders = arith.basis(real, imag)
+    assert orders[1][0][0] == orders[2][0][0] == -2047
+    assert orders[1][1][3] == orders[2][1][3] == -2048
+    assert orders[1][0][6] == 2047 and orders[2][0][9] == 2047
+    assert gen.basis_limits(real, imag) == [gen.LIMIT_VALUES, gen.LIMIT_VALUES]
+
+
 # CYCLE-LEVEL PORT MODEL
 
 def loaded_case(inst_id=0, name="model"):
