@@ -650,7 +650,7 @@ def run_training(name, inst_id, lag, delay, mem_taps, seed, second=None):
 
 
 def second_training(case, result, second, mem_taps):
-    """A second arm once the first run is done, with FB_DELAY changed, quiet two-path feedback and an odd lag."""
+    """A second arm once the first run is done, with FB_DELAY changed and quiet two-path feedback whose lags tie."""
     lag, echo_lag, delay = second
     me = case.inst
     case.send(pk.register_write(pk.FB_DELAY, delay, me), at=case.cursor + 4)
@@ -659,7 +659,7 @@ def second_training(case, result, second, mem_taps):
     case.send(pk.arm(me), at=boundary - 4 + me)
     armed = case.read(pk.STATUS, 1)
     first = checked(case, mem_taps, allow=("still capturing",))
-    scale, ratio = two_path_feedback(case, first, boundary, delay, lag, echo_lag)
+    scale, ratio, tuned = two_path_feedback(case, first, boundary, delay, lag, echo_lag)
     result = checked(case, mem_taps)
     training = result.trainings[1]
     after = training["complete"] + TRAIN_BOUND + 1
@@ -668,7 +668,8 @@ def second_training(case, result, second, mem_taps):
     case.read(pk.CAPTURE_FEEDBACK + 2 * 136, 8)
     words = len(training["words"])
     case.read(pk.RESULT, 4 * words + 8)
-    return dict(lag=lag, echo_lag=echo_lag, delay=delay, armed=armed, status=status, scale=scale, ratio=ratio)
+    return dict(lag=lag, echo_lag=echo_lag, delay=delay, armed=armed, status=status, scale=scale, ratio=ratio,
+                tuned=tuned)
 
 
 def second_check(case, result, note):
@@ -681,10 +682,15 @@ def second_check(case, result, note):
     y = np.array(training["y"])
     fb = np.array(training["fb"])
     found, metrics = arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])
-    assert found == lag and misread_lag(metrics, 13) == misread_lag(metrics, 13, True) == note["echo_lag"]
-    case.notes.append(f"second run: lag {lag}, FB_DELAY {note['delay']}, feedback {note['scale']:.3f} and "
-                      f"{note['scale'] * note['ratio']:.3f} of the output, best metric {max(metrics)}, "
-                      f"{misread_lag(metrics, 13)} if bit 13 of the stored best were misread")
+    echo_lag = note["echo_lag"]
+    assert found == lag and metrics[lag + arith.LAG_RANGE] == metrics[echo_lag + arith.LAG_RANGE] == max(metrics)
+    assert misread_lag(metrics, 13) == misread_lag(metrics, 13, True) == echo_lag
+    assert window_lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1], arith.SUM_FIRST + 2) == echo_lag
+    case.notes.append(f"second run: lags {lag} and {echo_lag} tie at metric {max(metrics)} with feedback "
+                      f"{note['scale'] * note['ratio']:.3f} and {note['scale']:.3f} of the output and "
+                      f"fb[{arith.SUM_FIRST + 1 + lag}] = {note['tuned']}, FB_DELAY {note['delay']}, "
+                      f"{echo_lag} if bit 13 of the stored best were misread or the window started at "
+                      f"{arith.SUM_FIRST + 2}")
 
 
 def misread_lag(metrics, bit, alternate=False):
@@ -700,15 +706,37 @@ def misread_lag(metrics, bit, alternate=False):
     return found - arith.LAG_RANGE
 
 
+def correlation(y_real, y_imag, f_real, f_imag, lag, first=arith.SUM_FIRST):
+    """R(lag) = sum of y[n] conj(fb[n + lag]) over n = first .. 239, as integer parts."""
+    n = np.arange(first, arith.SUM_LAST + 1)
+    return (int(np.sum(y_real[n] * f_real[n + lag] + y_imag[n] * f_imag[n + lag])),
+            int(np.sum(y_imag[n] * f_real[n + lag] - y_real[n] * f_imag[n + lag])))
+
+
+def window_lag_search(y_real, y_imag, f_real, f_imag, first):
+    metrics = []
+    for lag in range(-arith.LAG_RANGE, arith.LAG_RANGE + 1):
+        real, imag = correlation(y_real, y_imag, f_real, f_imag, lag, first)
+        metrics.append((real >> 16) ** 2 + (imag >> 16) ** 2)
+    return int(np.argmax(metrics)) - arith.LAG_RANGE
+
+
 def two_path_feedback(case, result, boundary, delay, lag, echo_lag, ratio=0.9):
-    """Drives feedback made of two attenuated copies of the output capture, at lag and at echo_lag with ratio
-    times the amplitude. The scale is the smallest that puts the lag metric above 2^13, where a compare that
-    misreads bit 13 of the stored best would pick the echo."""
+    """Drives feedback made of two attenuated copies of the output capture, at echo_lag and ratio times as
+    strong at lag, then brings the metric at lag up to exactly the one at echo_lag, so that the tie goes to lag.
+    The tie is set with fb[17 + lag], which meets y[17] at lag and falls before the window at echo_lag, so
+    the other metrics barely move and a window that started two samples late would pick echo_lag. The scale
+    is the smallest that puts the tied metric above 2^13, where a compare that misreads bit 13 of the stored
+    best would pick echo_lag."""
     outputs = [(edge, real, imag) for edge, _, real, imag in result.dac if edge >= boundary + LATENCY]
     y = np.array([complex(real, imag) for _, real, imag in outputs[:arith.TRAIN_CAPTURE]])
     assert len(y) == arith.TRAIN_CAPTURE
+    y_real = y.real.astype(np.int64)
+    y_imag = y.imag.astype(np.int64)
     count = arith.TRAIN_CAPTURE + 16
     index = np.arange(count)
+    tuned = arith.SUM_FIRST + 1 + lag
+    assert tuned - echo_lag < arith.SUM_FIRST
 
     def copy_at(offset):
         source = index - offset
@@ -718,17 +746,30 @@ def two_path_feedback(case, result, boundary, delay, lag, echo_lag, ratio=0.9):
         return out
 
     for scale in np.arange(0.04, 0.30, 0.005):
-        value = scale * copy_at(lag) + scale * ratio * copy_at(echo_lag)
+        value = scale * ratio * copy_at(lag) + scale * copy_at(echo_lag)
         real = arith.round_half_away(value.real).astype(np.int64)
         imag = arith.round_half_away(value.imag).astype(np.int64)
-        found, metrics = arith.lag_search(y.real.astype(np.int64), y.imag.astype(np.int64),
-                                          real[:arith.TRAIN_CAPTURE], imag[:arith.TRAIN_CAPTURE])
-        if found == lag and misread_lag(metrics, 13) == misread_lag(metrics, 13, True) == echo_lag:
+
+        # move R(lag) to the middle of the quantization cell of R(echo_lag)
+        target = [((part >> 16) << 16) + (1 << 15) for part in correlation(y_real, y_imag, real, imag, echo_lag)]
+        have = correlation(y_real, y_imag, real, imag, lag)
+        step = np.conj(complex(target[0] - have[0], target[1] - have[1]) / y[arith.SUM_FIRST + 1])
+        real[tuned] += int(arith.round_half_away(step.real))
+        imag[tuned] += int(arith.round_half_away(step.imag))
+        if max(abs(real[tuned]), abs(imag[tuned])) > 2047:
+            continue
+
+        capture = real[:arith.TRAIN_CAPTURE], imag[:arith.TRAIN_CAPTURE]
+        found, metrics = arith.lag_search(y_real, y_imag, *capture)
+        tied = metrics[lag + arith.LAG_RANGE] == metrics[echo_lag + arith.LAG_RANGE]
+        late = window_lag_search(y_real, y_imag, *capture, arith.SUM_FIRST + 2)
+        if (found == lag and tied and late == echo_lag
+                and misread_lag(metrics, 13) == misread_lag(metrics, 13, True) == echo_lag):
             first_edge = boundary + LATENCY + delay
             for j in range(count):
                 case.stim.feedback(first_edge + j, real[j], imag[j])
-            return float(scale), ratio
-    raise SystemExit(f"{case.name}: no feedback scale separates the lag search from a misread bit 13")
+            return float(scale), ratio, (int(real[tuned]), int(imag[tuned]))
+    raise SystemExit(f"{case.name}: no feedback scale gives a tie that a misread bit 13 would break")
 
 
 # Feedback samples whose order 1 and order 2 basis parts round to one inside, onto and one past each limit of

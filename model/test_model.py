@@ -313,6 +313,20 @@ def test_misread_lag_search():
     assert gen.misread_lag(metrics, 13) == 5 and gen.misread_lag(metrics, 13, alternate=True) == -7
 
 
+def test_lag_search_tie_goes_to_smaller_lag():
+    y = np.zeros((256, 2), dtype=np.int64)
+    fb = np.zeros((256, 2), dtype=np.int64)
+    y[20], y[30], fb[30] = (900, -300), (900, -300), (1500, 700)
+    lag, metrics = arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])
+    assert lag == 0 and metrics[16] == metrics[26] == max(metrics) > 0
+    assert gen.window_lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1], arith.SUM_FIRST) == 0
+    y[20] = (930, -300)
+    assert arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])[0] == 10
+    # y[15] lies before the window, so its lag scores nothing
+    y[15] = (2000, 0)
+    assert arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])[1][15 + 16] == 0
+
+
 def test_basis_saturation_limits():
     real, imag = np.array(gen.LIMIT_MARKS).T
     orders = arith.basis(real, imag)
