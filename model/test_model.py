@@ -313,6 +313,29 @@ def test_misread_lag_search():
     assert gen.misread_lag(metrics, 13) == 5 and gen.misread_lag(metrics, 13, alternate=True) == -7
 
 
+def test_lag_search_tie_goes_to_smaller_lag():
+    y = np.zeros((256, 2), dtype=np.int64)
+    fb = np.zeros((256, 2), dtype=np.int64)
+    y[20], y[30], fb[30] = (900, -300), (900, -300), (1500, 700)
+    lag, metrics = arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])
+    assert lag == 0 and metrics[16] == metrics[26] == max(metrics) > 0
+    assert gen.window_lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1], arith.SUM_FIRST) == 0
+    y[20] = (930, -300)
+    assert arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])[0] == 10
+    # y[15] lies before the window, so its lag scores nothing
+    y[15] = (2000, 0)
+    assert arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])[1][15 + 16] == 0
+
+
+def test_basis_saturation_limits():
+    real, imag = np.array(gen.LIMIT_MARKS).T
+    orders = arith.basis(real, imag)
+    assert orders[1][0][0] == orders[2][0][0] == -2047
+    assert orders[1][1][3] == orders[2][1][3] == -2048
+    assert orders[1][0][6] == 2047 and orders[2][0][9] == 2047
+    assert gen.basis_limits(real, imag) == [gen.LIMIT_VALUES, gen.LIMIT_VALUES]
+
+
 # CYCLE-LEVEL PORT MODEL
 
 def loaded_case(inst_id=0, name="model"):
@@ -404,6 +427,21 @@ def test_realignment_discards_and_restarts():
     kept = {source for _, source, *_ in result.dac}
     assert all(s + LATENCY <= realign + 2 for s in kept if s < realign)
     assert not [s for s in kept if realign + 2 - LATENCY < s < realign]
+
+
+def test_fb_delay_held_from_latch():
+    case, start = loaded_case(0)
+    case.send(pk.register_write(pk.FB_DELAY, 40, 0), at=start + 4)
+    boundary = start + 64
+    case.send(pk.arm(0), at=boundary - 4)
+    assert case.send(pk.register_write(pk.FB_DELAY, 200, 0), at=boundary - 1) == boundary + 1
+    case.block_traffic(start, 24, [gen.THREE_IN_FOUR])
+    for edge in range(boundary, 3600):
+        case.stim.feedback(edge, edge % 7, -(edge % 5))
+    result = simulate(case.stim)
+    assert not result.problems, result.problems
+    training = result.trainings[0]
+    assert training["delay"] == 40 and training["fb_edges"][0] == boundary + LATENCY + 40
 
 
 def test_unsettled_read_is_reported():
