@@ -14,6 +14,7 @@ LATENCY = 169
 RESET_DEPTH = 3
 SETTLE = 64
 TRAIN_BOUND = 32000
+RUN_CYCLES = {2: 16139, 3: 22059, 4: 30071}
 FIRST_CHECK = RESET_DEPTH + 1
 
 ERROR_STROBE = 1 << 0
@@ -29,6 +30,10 @@ ERROR_PACKET_DROP = 1 << 5
 class Stimulus:
     FIELDS = ("rst_n", "blk_strobe", "smp_valid", "smp_i", "smp_q", "cfg_valid", "cfg_sop", "cfg_data",
               "fb_valid", "fb_i", "fb_q", "scan_en")
+
+    # When set, a run whose feedback capture ends last clears busy exactly RUN_CYCLES after the last
+    # feedback sample, and otherwise within TRAIN_BOUND
+    exact_runs = False
 
     def __init__(self, edges, inst_id):
         self.edges = edges
@@ -413,11 +418,30 @@ class Macro:
         engine.update(state="computing", complete=complete, lag=lag, words=words)
         if self.reg("fb_delay", complete + 1) != engine["delay"]:
             self.result.problems.append("FB_DELAY changed during a capture")
+        low, high = complete, complete + TRAIN_BOUND
+        written = self.run_written(engine)
+        if written is not None:
+            low = high = written
+        engine["written"] = written
         for name, value in (("busy", 0), ("done", 1), ("lag", lag & 0xFFFF)):
-            self.registers[name].add(complete, complete + TRAIN_BOUND, "assign", value)
+            self.registers[name].add(low, high, "assign", value)
         self.ram_capture = (y, fb)
         self.ram_result = words
         self.result.trainings.append(dict(engine))
+
+    def run_written(self, engine):
+        """Edge after which busy is low and the results are readable, for an exact run; None otherwise.
+
+        The run time counts from the edge at which the port samples the last feedback sample. It holds only
+        when the output capture has ended two or more edges before, because otherwise the two captures
+        compete for the capture RAM's port."""
+        if not self.stim.exact_runs:
+            return None
+        output_last = engine["y_edges"][-1]
+        feedback_last = engine["fb_edges"][-1]
+        if output_last + 2 > feedback_last:
+            return None
+        return feedback_last + RUN_CYCLES[self.mem_taps]
 
     # CONFIGURATION CHAIN
 
