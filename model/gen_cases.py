@@ -746,12 +746,180 @@ def wrapped_window_sums(y, fb, lag, mem_taps):
     return sums
 
 
+def gaussian_round_divide(a, b):
+    """a / b rounded to the nearest Gaussian integer, for Gaussian integers held as (real, imag)."""
+    norm = b[0] * b[0] + b[1] * b[1]
+    real = a[0] * b[0] + a[1] * b[1]
+    imag = a[1] * b[0] - a[0] * b[1]
+    return (int(np.floor(real / norm + 0.5)), int(np.floor(imag / norm + 0.5)))
+
+
+def gaussian_multiply(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def gaussian_subtract(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def feedback_steps(y_first, y_second, change):
+    """Integer steps (d1, d2) of two feedback samples with y_first conj(d1) + y_second conj(d2) = change, by the
+    extended Euclidean algorithm over the Gaussian integers, or None when the two outputs share a factor."""
+    a = (y_first[0], -y_first[1])
+    b = (y_second[0], -y_second[1])
+    target = (change[0], -change[1])
+    old_r, r = a, b
+    old_x, x = (1, 0), (0, 0)
+    old_z, z = (0, 0), (1, 0)
+    while r != (0, 0):
+        q = gaussian_round_divide(old_r, r)
+        old_r, r = r, gaussian_subtract(old_r, gaussian_multiply(q, r))
+        old_x, x = x, gaussian_subtract(old_x, gaussian_multiply(q, x))
+        old_z, z = z, gaussian_subtract(old_z, gaussian_multiply(q, z))
+    if old_r[0] * old_r[0] + old_r[1] * old_r[1] != 1:
+        return None
+    unit = (old_r[0], -old_r[1])
+    first = gaussian_multiply(gaussian_multiply(target, old_x), unit)
+    second = gaussian_multiply(gaussian_multiply(target, old_z), unit)
+    q = gaussian_round_divide(first, b)
+    first = gaussian_subtract(first, gaussian_multiply(q, b))
+    second = gaussian_subtract(second, gaussian_multiply(q, (-a[0], -a[1])))
+    return first, second
+
+
+def correlation(y, fb, lag):
+    n = np.arange(arith.SUM_FIRST, arith.SUM_LAST + 1)
+    real = int(np.sum(y[n, 0] * fb[n + lag, 0] + y[n, 1] * fb[n + lag, 1]))
+    imag = int(np.sum(y[n, 1] * fb[n + lag, 0] - y[n, 0] * fb[n + lag, 1]))
+    return real, imag
+
+
+def set_correlation(y, fb, lag, target, positions):
+    """Moves R(lag) to exactly target by changing two feedback samples among positions, choosing the pair with
+    the smallest steps that keeps every sample in range."""
+    now = correlation(y, fb, lag)
+    change = (target[0] - now[0], target[1] - now[1])
+    best = None
+    for i, first in enumerate(positions):
+        for second in positions[i + 1:]:
+            steps = feedback_steps(y[first - lag], y[second - lag], change)
+            if steps is None:
+                continue
+            moved = [fb[first] + steps[0], fb[second] + steps[1]]
+            if max(abs(v) for pair in moved for v in pair) > 2047:
+                continue
+            size = max(abs(v) for step in steps for v in step)
+            if best is None or size < best[0]:
+                best = (size, first, second, moved)
+    assert best is not None, (lag, change)
+    _, first, second, moved = best
+    fb[first], fb[second] = moved
+    assert correlation(y, fb, lag) == target
+
+
+def tied_feedback(y, low, high, buckets):
+    """Feedback with R(low) and R(high) on the edges of the metric's 2^16 steps, so that both lags reach
+    buckets^2 + 1 and the smaller one wins the tie. R(low) sits at the bottom of its real step and at the top
+    of its imaginary one, R(high) the other way round, so a fall of the real part or a rise of the imaginary
+    part of R(low), or the opposite changes of R(high), hand the search to high. Samples low + 16 .. high + 15
+    reach R(low) but not R(high), and samples low + 240 .. high + 239 reach R(high) alone."""
+    step = 1 << 16
+    targets = {low: (buckets * step, -1), high: (buckets * step + step - 1, -step)}
+    count = arith.TRAIN_CAPTURE
+    index = np.arange(count)
+    n = np.arange(arith.SUM_FIRST, arith.SUM_LAST + 1)
+    ys = y[:, 0] + 1j * y[:, 1]
+
+    def shifted(offset):
+        source = index - offset
+        inside = (source >= 0) & (source < count)
+        out = np.zeros(count, dtype=complex)
+        out[inside] = ys[source[inside]]
+        return out
+
+    paths = [shifted(low), shifted(high)]
+    system = np.array([[np.sum(ys[n] * np.conj(path[n + lag])) for path in paths] for lag in (low, high)])
+    wanted = np.array([complex(*targets[low]), complex(*targets[high])])
+    scales = np.conj(np.linalg.solve(system, wanted))
+    value = scales[0] * paths[0] + scales[1] * paths[1]
+    fb = np.stack([arith.round_half_away(value.real), arith.round_half_away(value.imag)], axis=1).astype(np.int64)
+    set_correlation(y, fb, low, targets[low], list(range(low + 16, high + 16)))
+    set_correlation(y, fb, high, targets[high], list(range(low + 240, high + 240)))
+    return fb, targets
+
+
+def tied_lag_training(case, result, mem_taps, low=-9, high=2, delay=120, buckets=221):
+    """A further run whose two best lags tie exactly on the metric's 2^16 steps. The feedback starts at the
+    window's opening and ends last, an even number of edges after the latching boundary, and the run's
+    length is known to the edge, so reads go just before and after the results are written."""
+    stim = case.stim
+    me = case.inst
+    stim.exact_runs = True
+    begin = stim.edges
+    stim.extend(begin + 24000)
+    stim.strobes(STROBE_FIRST, stim.edges)
+    case.cursor = max(case.cursor, begin)
+    case.send(pk.register_write(pk.FB_DELAY, delay, me))
+    boundary = boundary_at_or_after(case.cursor + 80)
+    case.block_traffic(boundary - 64, 14, [THREE_IN_FOUR])
+    case.send(pk.arm(me), at=boundary - 4 + me)
+    first = checked(case, mem_taps, allow=("still capturing",))
+
+    # feedback tied at two lags, contiguous from the window's opening
+    outputs = [(real, imag) for edge, _, real, imag in first.dac if edge >= boundary + LATENCY]
+    y = np.array(outputs[:arith.TRAIN_CAPTURE], dtype=np.int64)
+    fb, targets = tied_feedback(y, low, high, buckets)
+    found, metrics = arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])
+    assert found == low and metrics[low + arith.LAG_RANGE] == metrics[high + arith.LAG_RANGE] == buckets ** 2 + 1
+    others = sorted(metrics)[-3]
+    assert others < buckets ** 2 * 0.7, others
+    opening = boundary + LATENCY + delay
+    for j in range(arith.TRAIN_CAPTURE):
+        stim.feedback(opening + j, fb[j, 0], fb[j, 1])
+    second = checked(case, mem_taps)
+    training = second.trainings[-1]
+    complete = training["complete"]
+    written = training["written"]
+    assert written is not None and (complete - boundary) % 2 == 0, (complete, boundary, written)
+
+    # reads on both sides of the edge at which the results are written
+    # The STATUS slot is sampled at the last edge before busy falls, and the read after it is the first whose
+    # header sees the engine idle.
+    words = len(training["words"])
+    last_word = pk.RESULT + 4 * (words - 1)
+    busy_read = case.read(last_word, 4, at=written - 16)
+    status_before = case.read(pk.STATUS, 1, at=written - pk.PAD_WORDS - 2)
+    first_read = case.read(last_word, 4, at=written + 1)
+    status_after = case.read(pk.STATUS, 5)
+    case.read(pk.RESULT, 4 * words)
+    result = checked(case, mem_taps)
+    case.finish(last_event(result))
+    result = checked(case, mem_taps)
+
+    training = result.trainings[-1]
+    assert training["lag"] == low and training["delay"] == delay
+    assert read_values(result, status_before, 1) == [0x15], read_values(result, status_before, 1)
+    assert read_values(result, busy_read, 4) == [0] * 4
+    words_out = {edge: data for edge, sop, data in result.cfg}
+    assert words_out[busy_read + 2] & 0x8000 and not words_out[first_read + 2] & 0x8000
+    assert read_values(result, first_read, 4) == [(value >> shift) & 0xFFFF for value in training["words"][-1]
+                                                  for shift in (0, 16)]
+    status = read_values(result, status_after, 5)
+    assert status[0] == 0x19 and status[3] == low & 0xFFFF, status
+    case.notes.append(f"tied run: lags {low} and {high} both at metric {buckets ** 2 + 1}, next best {others}, "
+                      f"FB_DELAY {delay}, captures complete {complete - boundary} edges after the boundary, "
+                      f"results written after edge {written}")
+    return case, result
+
+
 def run_train_early(mem_taps):
     return run_training("train_early", 0, -16, 64, mem_taps, 808, second=(-7, 6, 255))
 
 
 def run_train_late(mem_taps):
-    return run_training("train_late", 3, 16, 0, mem_taps, 909)
+    case, result = run_training("train_late", 3, 16, 0, mem_taps, 909)
+    case, result = tied_lag_training(case, result, mem_taps)
+    return case, result
 
 
 def run_errors(mem_taps):
