@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dpd_arith as arith
 import dpd_packets as pk
 import gen_cases as gen
-from dpd_model import LATENCY, ERROR_OVERFLOW, Stimulus, simulate
+from dpd_model import LATENCY, ERROR_OVERFLOW, RUN_CYCLES, Stimulus, simulate
 
 SQRT_HALF = np.sqrt(0.5)
 TAPS = 3  # the design's MEM_TAPS, the model's default
@@ -313,6 +313,18 @@ def test_misread_lag_search():
     assert gen.misread_lag(metrics, 13) == 5 and gen.misread_lag(metrics, 13, alternate=True) == -7
 
 
+def test_tied_feedback_hits_the_metric_steps():
+    rng = np.random.default_rng(77)
+    stream = gen.gaussian(rng, 256)
+    y = np.stack([stream.real, stream.imag], axis=1).astype(np.int64)
+    fb, targets = gen.tied_feedback(y, -9, 2, 221)
+    assert np.abs(fb).max() <= 2047
+    assert {lag: gen.correlation(y, fb, lag) for lag in (-9, 2)} == targets
+    found, metrics = arith.lag_search(y[:, 0], y[:, 1], fb[:, 0], fb[:, 1])
+    assert found == -9 and metrics[-9 + 16] == metrics[2 + 16] == 221 ** 2 + 1
+    assert sorted(metrics)[-3] < 221 ** 2 // 2
+
+
 # CYCLE-LEVEL PORT MODEL
 
 def loaded_case(inst_id=0, name="model"):
@@ -417,3 +429,41 @@ def test_unsettled_read_is_reported():
     header = case.read(pk.ERROR, 1, at=start + 24 + 64)
     result = simulate(case.stim)
     assert not result.problems and gen.read_values(result, header, 1) == [ERROR_OVERFLOW]
+
+
+def armed_capture(exact, feedback_start):
+    case, start = loaded_case(0)
+    case.stim.extend(start + 24000)
+    case.stim.strobes(36, start + 24000)
+    case.stim.exact_runs = exact
+    boundary = start + 64
+    case.block_traffic(start, 14, [gen.THREE_IN_FOUR])
+    case.send(pk.arm(0), at=boundary - 4)
+    for j in range(300):
+        case.stim.feedback(boundary + LATENCY + feedback_start + j, j % 50, -j % 40)
+    return case
+
+
+@pytest.mark.parametrize("feedback_start", [0, 200])
+def test_exact_run_time(feedback_start):
+    case = armed_capture(True, feedback_start)
+    training = simulate(case.stim).trainings[0]
+    feedback_last = training["fb_edges"][-1]
+    if feedback_start == 0:
+        # the output capture ends last, so the run keeps the bound
+        assert training["y_edges"][-1] > feedback_last and training["written"] is None
+        return
+    written = training["written"]
+    assert written == feedback_last + RUN_CYCLES[TAPS]
+    busy = case.read(pk.RESULT, 1, at=written)
+    idle = case.read(pk.RESULT, 1, at=written + 1 + pk.PAD_WORDS + 2)
+    result = simulate(case.stim)
+    assert not result.problems
+    words = {edge: data for edge, sop, data in result.cfg}
+    assert words[busy + 2] & 0x8000 and not words[idle + 2] & 0x8000
+    assert gen.read_values(result, idle, 1) == [result.trainings[0]["words"][0][0] & 0xFFFF]
+
+    # without the option the same read falls inside the bound and is reported
+    case = armed_capture(False, feedback_start)
+    case.read(pk.RESULT, 1, at=written + 1 + pk.PAD_WORDS + 2)
+    assert any("busy is not settled" in problem for problem in simulate(case.stim).problems)
