@@ -249,8 +249,8 @@ def run_swap(mem_taps):
     start = prologue(case, small[0], small[1])
     done = start + LATENCY
 
-    # set 0 at twice set 1, loaded once set 0 is the shadow
-    case.cursor = done + 1
+    # set 0 at twice set 1, loaded once set 0 is the shadow; the first write ends at B + L + 1
+    case.cursor = done - 2
     case.load((2 * small[0][0], 2 * small[0][1]), 2 * small[1])
     case.block_traffic(start, 84, [THREE_IN_FOUR, FRONT, END])
 
@@ -262,22 +262,35 @@ def run_swap(mem_taps):
     case.send(pk.table_write(0, 5, 1000, -1000, case.inst), at=first + 30)
     case.send(pk.swap(1, case.inst), at=first + 40)
     write_drop_seen = case.read(pk.ERROR, 1, at=first + 40 + SETTLE + 1)
-    case.read(pk.STATUS, 1, at=first + LATENCY - 6)
+    case.send(pk.register_write(pk.ERROR_CLEAR, ERROR_WRITE_DROP | ERROR_SHORT, case.inst))
+    before_done = case.read(pk.ERROR, 1)
+    case.read(pk.STATUS, 1, at=first + LATENCY - 14)
+
+    # B + L is still pending: a write whose last word comes there is dropped, and set 1 keeps bin 9
+    at_done = case.send(pk.table_write(0, 9, 2500, -1800, case.inst), at=first + LATENCY - 3)
+    assert at_done == first + LATENCY
     case.read(pk.STATUS, 1, at=first + LATENCY + 1)
-    case.send(pk.register_write(pk.ERROR_CLEAR, ERROR_WRITE_DROP | ERROR_SHORT, case.inst), at=first + LATENCY + 10)
+    drop_at_done = case.read(pk.ERROR, 1, at=at_done + SETTLE + 1)
+    case.send(pk.register_write(pk.ERROR_CLEAR, ERROR_WRITE_DROP | ERROR_SHORT, case.inst))
     after_clear = case.read(pk.ERROR, 1)
 
     # a write after done lands in the new shadow, set 1
-    case.send(pk.table_write(0, 5, -2000, 1500, case.inst), at=first + LATENCY + 40)
+    case.send(pk.table_write(0, 5, -2000, 1500, case.inst), at=case.cursor + 8)
     case.send(pk.table_write(1, 40, 3000, 700, case.inst))
 
     # the boundary falls one edge short of the limit, so the next one latches
     second = boundary_at_or_after(case.cursor + 40)
     second_last, second_latch = case.swap(1, at=second - 4 + case.inst)
     assert second_latch == second + 32
+    second_done = second_latch + LATENCY
     case.read(pk.STATUS, 1, at=second + 20)
-    case.read(pk.STATUS, 1, at=second + 32 + LATENCY - 6)
-    case.read(pk.STATUS, 1, at=second + 32 + LATENCY + 2)
+    case.read(pk.STATUS, 1, at=second_done - 14)
+
+    # a swap whose last word comes at B + L is dropped too
+    swap_at_done, _ = case.swap(0, at=second_done - 1)
+    assert swap_at_done == second_done
+    case.read(pk.STATUS, 1, at=second_done + 2)
+    swap_drop_at_done = case.read(pk.ERROR, 1, at=second_done + SETTLE + 1)
 
     result = checked(case, mem_taps)
     case.finish(last_event(result))
@@ -286,9 +299,14 @@ def run_swap(mem_taps):
     assert latched == [("swap", start, 1), ("swap", first, 0), ("swap", second + 32, 1)], latched
     status = [read_values(result, edge, 1)[0] for edge, address, _ in case.reads if address == pk.STATUS]
     assert status == [0x13, 0x13, 0x10, 0x12, 0x12, 0x11], status
-    assert read_values(result, write_drop_seen, 1)[0] & ERROR_WRITE_DROP
-    assert read_values(result, after_clear, 1)[0] & ERROR_WRITE_DROP == 0
-    case.notes.append(f"swaps latched at {first} (last word at the limit) and {second + 32} (limit one past {second})")
+    errors = [read_values(result, edge, 1)[0]
+              for edge in (write_drop_seen, before_done, drop_at_done, after_clear, swap_drop_at_done)]
+    assert errors == [ERROR_WRITE_DROP, 0, ERROR_WRITE_DROP, 0, ERROR_WRITE_DROP], errors
+    assert case.stim.cfg_sop[done - 2] and not case.stim.cfg_valid[done - 3]
+    sets = {block["start"]: block["set"] for block in result.blocks if block["samples"]}
+    assert sets[second_latch] == 1 and max(sets) >= second_done + 32 * 4, max(sets)
+    case.notes.append(f"swaps latched at {first} (last word at the limit) and {second + 32} (limit one past "
+                      f"{second}), a write and a swap dropped at B + L = {at_done} and {swap_at_done}")
     return case, result
 
 
