@@ -3,8 +3,8 @@ Survivors in the configuration logic
 
 Three more draws of the mutation check on release 1.1 (``--seed 11``, ``12`` and ``13``) left five survivors
 in ``u_config``. Four of them change a value that the interface defines at a port, in cases that the bench
-did not drive. We added those cases to the ``chain`` and ``errors`` runs, and each of the four now fails
-one of them. The fifth, mutant 97 of seed 12, changed a port only where the RTL of release 1.1 itself
+did not drive. We added those cases to the ``chain``, ``errors`` and ``swap`` runs, and each of the four now
+fails one of them. The fifth, mutant 97 of seed 12, changed a port only where the RTL of release 1.1 itself
 returned a wrong read word after a reset in the middle of a training run. The ``errors`` run now drives that
 case and fails on the RTL of release 1.1, which is listed as a miss at the end of this note. With the
 engine's pipeline reset at reset, mutant 97 changes no port that our runs show, and it stays a survivor.
@@ -12,7 +12,8 @@ engine's pipeline reset at reset, mutant 97 changes no port that our runs show, 
 We applied each mutant by hand to a copy of ``rtl/`` and built the bench on it with Verilator, with the
 flags that sign-off uses, then ran all eleven runs with ``+period_ns=1``. Each mutant below fails only the
 run named in its section, with the same line on the RTL of release 1.1 (commit 987737d) and on the RTL of
-commit c668141, which resets the engine's pipeline. On the clean RTL of commit c668141 every run passes. On
+commit c668141, which resets the engine's pipeline. Mutant 21 is the exception: it was checked later, on the
+RTL of main with twelve runs only, as its section says. On the clean RTL of commit c668141 every run passes. On
 the clean RTL of release 1.1 every run but ``errors`` passes.
 
 =====================  =========================  ====================  ========================
@@ -21,7 +22,7 @@ mutant                 behaviour                  run that fails        first fa
 seed 11, 96            read header during reset   ``chain``             edge 994
 seed 12, 97            engine clock gate held on  none                  (survivor, no proof)
 seed 11, 99            swap before its limit      ``errors``            edge 4875
-seed 13, 21            swap done at realignment   ``errors``            edge 5142
+seed 13, 21            no busy edge at B + L      ``swap``              edge 3797
 seed 13, 109           read length                ``chain``             edge 881
 =====================  =========================  ====================  ========================
 
@@ -110,27 +111,36 @@ with set 1::
 Hand edit: ``assign swap_complete = realignment && (swap_latched || (swap_waiting && swap_count <= 3'd1));``
 became ``assign swap_complete = realignment && (swap_latched || 1'b1);``.
 
-Mutant 21 of seed 13: busy edge left after a swap completed by a realignment
-----------------------------------------------------------------------------
+Mutant 21 of seed 13: no busy edge after a latched swap
+-------------------------------------------------------
 
-``swap_finishing`` keeps the swap busy for the edge B + L, which ends the pending time of a swap latched at
-boundary B. The mutant loses the term ``!swap_complete``, so the busy edge stays even when a realignment
-has already completed the swap. The interface (Block timing) says that a realignment completes a latched
-swap at once and that the status shows it done after the realignment's edge, so a table write whose last
-word comes after that edge is taken.
+Sign-off drew ``!swap_complete`` in ``swap_done && !swap_complete`` stuck at 0, so ``swap_finishing`` is
+never set and the swap is not busy in the cycle after edge B + L, in which a packet whose last word is
+sampled at B + L is decided. The interface (Swap and capture arm) keeps the swap pending until edge B + L,
+so such a table write or swap must be dropped with ``write_drop``. No run ended a packet there.
 
-``realignment_at_swap_done`` in the ``errors`` run uses the swap latched at 4899 and realigns at
-B + L - 1 = 5067, the last edge at which the swap is pending. A table write to coefficient bin 5 ends at
-B + L = 5068. The run expects ``STATUS`` to show the swap pending before the realignment (0x12) and done
-after it (0x11), ``ERROR`` to hold only the strobe bit, and the write to land in set 0, the new shadow. A
-swap back to set 0 then brings the written coefficient into use for four blocks. On the mutant the write is
-dropped::
+The ``swap`` run now ends a coefficient write at B + L = 3725 of the swap latched at 3556 and a swap at
+B + L = 4077 of the swap latched at 3908, and expects both to be dropped. On the mutant the write lands in
+set 1 and the swap is accepted::
+
+    MISMATCH edge 3797: cfg_out: expected valid=1 sop=0 data=0008, got valid=1 sop=0 data=0000
+    MISMATCH edge 4086: cfg_out: expected valid=1 sop=0 data=0011, got valid=1 sop=0 data=0013
+
+Hand edit: ``swap_finishing <= swap_done && !swap_complete;`` became
+``swap_finishing <= swap_done && 1'b0;``. Only ``swap`` fails, on the RTL of main with twelve runs. The
+survivors note of seeds 13 and 15 gives the case in full.
+
+Note on a different mutant, the same term stuck at 1. An earlier version of this section took mutant 21 as
+caught by ``realignment_at_swap_done`` in the ``errors`` run, but its hand edit was
+``swap_finishing <= swap_done && 1'b1;``. That mutant keeps the busy edge even when a realignment has
+already completed the swap, so a table write that ends at B + L after a realignment at B + L - 1 is dropped.
+``realignment_at_swap_done`` uses the swap latched at 4899, realigns at 5067 and ends a write to coefficient
+bin 5 at 5068. It expects ``STATUS`` 0x12 before the realignment and 0x11 after it, only the strobe bit in
+``ERROR``, and the write in set 0, which a swap back to set 0 brings into use for four blocks. On the
+stuck-at-1 mutant ``errors`` fails and ``swap`` passes::
 
     MISMATCH edge 5142: cfg_out: expected valid=1 sop=0 data=0001, got valid=1 sop=0 data=0009
     MISMATCH edge 5332: dac: expected valid=1 i=f39 q=1c5 (sample of edge 5163), got valid=1 i=f38 q=1db
-
-Hand edit: ``swap_finishing <= swap_done && !swap_complete;`` became
-``swap_finishing <= swap_done && 1'b1;``.
 
 Mutant 109 of seed 13: read length count stuck
 ----------------------------------------------
