@@ -42,7 +42,7 @@ address, so each is a distinct case. All twelve runs pass on each copy.
 
 A miter of ``dpd_timebase`` against each mutant, with every input free in every cycle (``reset``,
 ``strobe_q``, ``smp_valid_q``, ``block_set``), compares every output in every cycle and ``sample_slot``
-while ``sample_accept`` is high. ABC's ``pdr`` proves it from a zero start for each bit, in 6.6 to 18.9 s
+while ``sample_accept`` is high. ABC's ``pdr`` proves it from a zero start for each bit, in 6.6 to 14.6 s
 (``Property proved``, 408 registers). With the constant that a boundary loads changed instead
 (``boundary ? 5'd0 : block_count`` became ``boundary ? 5'd1 : block_count``), the miter fails in frame 1 and
 so does the ``workload`` run, because slot 0 of every block is never written::
@@ -171,7 +171,7 @@ are not part of the repository. The miters use ``read_slang``, ``proc``, ``flatt
 ``setundef -zero -undriven -init``, ``techmap``, ``dffunmap``, ``aigmap`` and ``write_aiger -zinit`` in Yosys,
 then ``scorr`` and ``pdr`` in ``yosys-abc``. The zeros must be set before the first ``opt``: with them set
 afterwards, a register that is never loaded stays undefined, and ``opt`` folded the whole miter of the
-nearby output buffer mutant to a constant 0, which would have read as a proof. All the results above come
+nearby output buffer mutant to a constant 0, a property that no engine could fail. All the results above come
 from the corrected flow. Every proof starts from zero in every register.
 
 The differential simulations drive random traffic: strobes with realignments at random phases and missing
