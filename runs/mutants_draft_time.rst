@@ -169,10 +169,10 @@ Method and what was not done
 The hand-applied mutants, the miters and the differential simulations were built in a private folder and
 are not part of the repository. The miters use ``read_slang``, ``proc``, ``flatten``, ``memory``,
 ``setundef -zero -undriven -init``, ``techmap``, ``dffunmap``, ``aigmap`` and ``write_aiger -zinit`` in Yosys,
-then ``scorr`` and ``pdr`` in ``yosys-abc``. The zeros must be set before the first ``opt``: with them set
+then ``scorr`` and ``pdr`` in ``yosys-abc``. The zeros must be set before the first ``opt``. With them set
 afterwards, a register that is never loaded stays undefined, and ``opt`` folded the whole miter of the
-nearby output buffer mutant to a constant 0, a property that no engine could fail. All the results above come
-from the corrected flow. Every proof starts from zero in every register.
+nearby output buffer mutant to a constant 0, a property that no engine could fail. All the results above
+come from the corrected flow. Every proof starts from zero in every register.
 
 The differential simulations drive random traffic: strobes with realignments at random phases and missing
 strobes, resets of 1 to 40 cycles in mid-traffic, sample valid on 80% of the cycles, table writes, swaps and
