@@ -7,16 +7,17 @@ four of the survivors, all in the training engine, against the interface specifi
 a value that the interface defines at a port, for any input sequence that starts from reset, so no bench run
 was added and the vectors are unchanged. The draw therefore still misses its bar.
 
-For two of the four a miter proves that no port changes. The other two stay survivors, one because its proof
-did not finish and one because it changes the engine only in states that reset cannot reach from its own
-inputs.
+For three of the four a miter proves that no port changes, for mutant 109 with an assumption on the read
+timing of ``dpd_config`` that is proved on its own. We could not show that proof failing on a nearby mutant
+of the same term. The fourth, mutant 10, stays a survivor. It changes the engine only in states that no
+input sequence reaches after a reset, and we have no proof of that.
 
 =========  ===============================================  =====================================
 #          mutant                                           outcome
 =========  ===============================================  =====================================
 102        ``result_load`` loaded at every engine edge      proved: no port changes
 13         result RAM address bit 6 stuck at 1 at the pin   proved: no port changes
-109        output reads past step 223 of the correlation    survivor, proof undecided
+109        output reads past step 223 of the correlation    proved with an assumption (see below)
 10         the ``reset`` net (alias ``u_config.reset``)     survivor, no proof
 =========  ===============================================  =====================================
 
@@ -25,7 +26,7 @@ Figures
 
 Nothing in ``rtl/``, ``tb/``, ``model/`` or ``tests/`` changed, so the figures are those of the tree as it
 came from main. They are from ``signoff run signoff/dpd.toml --only design,bench,coverage``, which passed 14
-of 14 design items and 15 of 15 bench items (all twelve runs), with 2.7 s of RTL simulation for the twelve runs.
+of 14 design items and 15 of 15 bench items (all twelve runs), with 2.6 s of RTL simulation for the twelve runs.
 
 =============================  ============================
 figure                         value
@@ -121,11 +122,29 @@ and the sums use it from step 20. A chain read of the capture RAM loads it befor
 extra reads write nothing, and a reset in those steps returns the engine to idle, where ``output_index`` and
 ``output_word`` are not used until they are loaded again. We found no input sequence in which a port changes.
 
-The miter keeps ``output_index``, ``capture_load`` and ``output_word`` apart and also requires that they differ
-only in those steps, in setup, in the first steps of a pass and while the engine is idle or capturing. ``pdr``
-was still undecided after 1,200 s (frame 120), and after 900 s (frame 207) without that requirement. The mutant stays a
-survivor. A nearby mutant that stops the reads early changes the correlation, but its counterexample would
-need a full capture of 256 samples first, so we did not show the miter failing on it.
+The extra reads leave the mutant's capture read word different from the clean one, and that difference can
+outlast the run. A reset in those steps, then a second run cut by a one-cycle reset while a feedback pair waits
+for the RAM (``feedback_pending``), leaves both designs idle with the pair still to be written and with
+different read words. If a chain read of the capture RAM met that write in one edge, the write would take the
+port, both designs would load their old read words into ``output_word``, and ``read_data`` would differ. In
+the macro this cannot happen, because ``dpd_config`` raises ``read_enable`` only after an edge at which
+``read_active`` already held the gate open, and at that edge the waiting pair is written. A miter of
+``dpd_train`` alone, with ``read_enable`` free, does not know this.
+
+We ran the miter with ``output_index``, ``capture_load`` and ``output_word`` kept apart, first as it stands and
+then with a requirement that they differ only in those steps, in setup, in the first steps of a pass and
+while the engine is idle or capturing. ``pdr`` was undecided after 900 s (frame 207) and 1,200 s (frame 120).
+We then assumed the read timing above in the miter, and proved it separately on ``dpd_config`` with the
+engine's ``clock_enable`` register and every input free (``Property proved`` in 0.03 s, while a read enable
+with no such condition is reached at frame 4).
+
+With that assumption and the requirement above, ``pdr`` proves the miter in 239 s (``Property proved``, an
+invariant of 2,687 clauses at frame 57). The assumption does not hide chain reads: in the same miter,
+``result_load`` stuck at 0 still fails at frame 3. We did not show the miter failing on a nearby mutant of
+the same term. Any change there acts only in the correlation, after a capture of 256 samples, so its
+counterexample lies beyond frame 600, and ``bmc3`` reached frame 40 in 70 s. The nearest such mutant,
+``step <= 8'd221``, passes ``train_early``, ``train_late``, ``errors`` and ``idle`` when applied by hand. It
+changes only the terms n = 238 and 239 of each correlation, and in these runs that does not move the lag.
 
 Hand edit: ``assign correlate_output_read = state == CORRELATE && step[0] && step <= 8'd223;`` became
 ``... && step[0] && 1'b1;``.
@@ -178,6 +197,8 @@ What was not done
 The proof copies, miters and hand-applied mutants are under the build folder and are not part of the
 repository. The miters cover ``dpd_train`` alone and leave the RAM contents free, which covers the macro
 models' contents but not their power-up state, so a proof says nothing about words that no run has written.
-The proofs start from zero in every register. For mutants 109 and 10 the arguments above are all the
-evidence, and no random differential simulation was run for them. ``rtl/`` and the mutant draw are
+The proofs start from zero in every register. The proof of mutant 109 rests on the read timing of
+``dpd_config``, which was proved with a copy of the engine's ``clock_enable`` register, not with the engine
+itself. For mutant 10 the argument above is all the evidence, and no random differential simulation was run
+for any of the four. ``rtl/`` and the mutant draw are
 unchanged, and the bench still has twelve runs.
