@@ -9,8 +9,9 @@ was added and the vectors are unchanged. The draw therefore still misses its bar
 
 For three of the four a miter proves that no port changes, for mutant 109 with an assumption on the read
 timing of ``dpd_config`` that is proved on its own. We could not show that proof failing on a nearby mutant
-of the same term. The fourth, mutant 10, stays a survivor. It changes the engine only in states that no
-input sequence reaches after a reset, and we have no proof of that.
+of the same term. The fourth, mutant 10, stays a survivor. We found a port change only when the macro powers up
+with the engine running and its clock gate closed, which the bench cannot set, and we have no proof that
+no port changes otherwise.
 
 =========  ===============================================  =====================================
 #          mutant                                           outcome
@@ -97,7 +98,7 @@ interface requires. Bit 6 is therefore 0 at every access of the clean design, an
 half of the macro exactly as the clean design uses the lower half. The two can differ only in words that no
 run has written since power-up, which the interface leaves undefined.
 
-The miter adds the clean ``addr_in`` and the mutant's ``addr_in | 7'h40`` as corresponding words, and fails
+The miter takes word a of the clean RAM and word a | 64 of the mutant's RAM as corresponding words, and fails
 when the clean design accesses a word with bit 6 set. It also requires both sum indices to stay at or below
 53. With every register shared (the mutant is on the pin alone), ``pdr`` proves it in 0.9 s (``Property
 proved``, an invariant of 230 clauses at frame 6). With bit 5 stuck at 1 instead, the miter fails at frame 0,
@@ -157,7 +158,7 @@ optimization only two cells read it: the clear of the predistorter's ``history_v
 engine's clock gate during reset (``gate_enable = clock_enable | reset``). We applied both by hand to a copy of
 ``rtl/``: ``if (reset || restart_3)`` became ``if (restart_3)`` in ``dpd_predistorter.sv`` and
 ``gate_enable = clock_enable | reset`` became ``gate_enable = clock_enable | 1'b0`` in ``dpd_train.sv``. All
-twelve runs pass on that copy. The analysis of the earlier note was made on the RTL before the pipeline reset,
+twelve runs pass on that copy, built with Verilator and run from a zero start. The analysis of the earlier note was made on the RTL before the pipeline reset,
 so we made it again on commit 2ea40b1.
 
 - The history clear is repeated by the restart mark, which reaches the predistorter with the first delayed
@@ -173,8 +174,8 @@ so we made it again on commit 2ea40b1.
   gate opens, and the pair goes to the same word with the same data, so no read sees a difference.
 - From a power-up state with the gate closed and the engine not idle, the mutant leaves the engine running
   through reset, and a later read can show ``train_done`` with no arm. A bench cannot set that state, and the
-  mutants check starts from all ones, where ``clock_enable`` is high and the gate opens at the first reset
-  edge.
+  mutants check runs from all ones where the clean runs pass from there, so ``clock_enable`` is high and the
+  gate opens at the first reset edge.
 
 We did not build a proof. It would need ``dpd_config`` and ``dpd_train`` together to keep the engine's
 inputs legal, and the predistorter with the delay line for the history clear. The miter of ``dpd_config``
