@@ -140,7 +140,8 @@ engine's ``clock_enable`` register and every input free (``Property proved`` in 
 with no such condition is reached at frame 4).
 
 With that assumption and the requirement above, ``pdr`` proves the miter in 239 s (``Property proved``, an
-invariant of 2,687 clauses at frame 57). The assumption does not hide chain reads: in the same miter,
+invariant of 2,687 clauses at frame 57). With the assumption alone it proves the miter in 1,072 s (an
+invariant of 4,647 clauses at frame 102). The assumption does not hide chain reads: in the same miter,
 ``result_load`` stuck at 0 still fails at frame 3. We did not show the miter failing on a nearby mutant of
 the same term. Any change there acts only in the correlation, after a capture of 256 samples, so its
 counterexample lies beyond frame 600, and ``bmc3`` reached frame 40 in 70 s. The nearest such mutant,
