@@ -2,10 +2,11 @@ Survivors in the training engine
 ================================
 
 The mutation check of release 1.1 (commit 987737d, ``--seed 12`` and ``13``) left four mutants alive in
-``u_train``. Three of them change a value that the interface defines at a port, and the bench changes already
-on main catch each of them in ``train_early`` and ``train_late``. The fourth, #20 of seed 12, changes only when
-the accumulator loads between the points at which it is read. A miter proves that no port of ``dpd_train``
-can differ, so no bench run can catch it. We added no run and changed no vector.
+``u_train``. Three of them change a value that the interface defines at a port, and the bench changes of
+commits 958c689, 5ed0b48 and 253b22d catch each of them in ``train_early`` and ``train_late``. The fourth,
+#20 of seed 12, changes only when the accumulator loads between the points at which it is read. A miter
+proves that no port of ``dpd_train`` can differ, so no bench run can catch it. We added no run and changed
+no vector.
 
 The RTL of release 1.1 has since gained a synchronous reset of ``stage_kind`` and ``write_pending``
 (commit 2ea40b1). We applied each mutant by hand to the same statement of the current ``dpd_train.sv``, in a
@@ -34,7 +35,7 @@ vectors of commit      #106                        #0                          #
 958c689 (FB_DELAY)     fail, fail                  pass, pass                  pass, pass
 5ed0b48 (marks)        fail, fail                  fail, fail                  pass, pass
 253b22d (tie)          fail, fail                  fail, fail                  fail, pass
-current main           fail, fail                  fail, fail                  fail, fail
+e3a5086                fail, fail                  fail, fail                  fail, fail
 =====================  ==========================  ==========================  ==========================
 
 Each cell gives ``train_early``, then ``train_late``. The clean RTL passes both runs with every set.
@@ -180,8 +181,8 @@ coverage, branches             99.585% (480 of 482)
 =============================  =========================
 
 The two uncovered items are the ``default`` arms of the twiddle tables in ``dpd_fft_stage``. The branch
-figure is the one that the configuration survivors note gives for this RTL, and it is below 99.6% before
-rounding. ``python3 -m pytest -q model`` passed 32 tests. We did not run the mutants check.
+figure is the one that the note on survivors in the configuration logic gives for this RTL, and it is below
+99.6% before rounding. ``python3 -m pytest -q model`` passed 32 tests. We did not run the mutants check.
 
 Method and what was not done
 ----------------------------
