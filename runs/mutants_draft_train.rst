@@ -13,16 +13,16 @@ The RTL of release 1.1 has since gained a synchronous reset of ``stage_kind`` an
 copy of ``rtl/`` outside the repository, and built the bench on it with Verilator, with the flags that
 sign-off uses. Then we ran all twelve runs with ``+period_ns=1``. On the clean RTL every run passes.
 
-=====================  ==============================  ==============================  =====================
-mutant                 behaviour                       runs that fail                  first failing line
-=====================  ==============================  ==============================  =====================
+=====================  ==============================  ===============================  ====================
+mutant                 behaviour                       runs that fail                   first failing line
+=====================  ==============================  ===============================  ====================
 seed 12, #105          correlation loses ``y[17]``     ``train_early``, ``train_late``  edge 67478, 57380
 seed 13, #0            basis saturates from -1921      ``train_early``, ``train_late``  edge 34495, 34431
 seed 13, #106          capture delay follows           ``train_early``, ``train_late``  edge 34380, 34316
                        ``FB_DELAY``
-seed 12, #20           accumulator loads at every      none                            proved: no port
-                       edge                                                            changes
-=====================  ==============================  ==============================  =====================
+seed 12, #20           accumulator loads at every      none                             proved: no port
+                       edge                                                             changes
+=====================  ==============================  ===============================  ====================
 
 To tie each catch to the bench change that claims it, we also ran the two training runs on each mutant
 with the vectors of the commit before that change. ``train_early`` and ``train_late`` pass there in every
