@@ -135,8 +135,8 @@ The proof has two parts:
 
 1. A lemma on the clean copy. A monitor register is set at every engine edge without an accumulator load
    and cleared by a load from zero or from the result word. The lemma says the monitor is clear at each of
-   the three reads. ``best_lag`` is made a free input here, since the schedule does not depend on the lag
-   that the search finds, which leaves 94 registers.
+   the three reads. ``best_lag`` is made a free input here, which only adds behaviours and cuts the
+   datapath out of the lemma's cone, leaving 94 registers.
 2. The miter, speculatively reduced. Every register of the mutant but the accumulator and
    ``accumulator_load`` reads its clean twin, and its own next value goes to a fresh register compared with
    the twin. Until the lemma fails, the miter also fails when a fresh register differs from its twin, or
@@ -159,8 +159,8 @@ The first nearby mutant returns zero in every result RAM slot of a chain read, a
 correlation from accumulating, so every metric is zero and the lag is always -16. Both change a port: the
 bench fails on the first in ``train_early``, ``train_late`` and ``errors`` (a result slot reads 0000), and on
 the second also in ``idle`` (``LAG`` reads fff0). The second needs about 660 cycles from reset (a capture of
-256 samples and one lag) before the accumulator is read, and neither ``pdr`` nor ``bmc3`` reached it, in the
-miter or in the lemma. The plain miter, without the reduction, has to relate two copies of the multipliers
+256 samples and one lag) before the accumulator is read. ``pdr`` did not reach it in the miter, nor did
+``pdr`` or ``bmc3`` in the lemma. The plain miter, without the reduction, has to relate two copies of the multipliers
 and did not finish.
 
 Hand edit: ``accumulator_load <= stage_kind[2] == KIND_CORRELATE || stage_kind[2] == KIND_TERM0 || ...``
