@@ -19,3 +19,7 @@ route-07a,RTL of the area-flow commit,3,ABC &nf map,tree repaired (stopped: scan
 route-07,RTL of the area-flow commit,3,ABC &nf map,routed (clock entry buffer and scan_en timed),12.6,0.0,5.9,0,0,8163.5,58799,1.19,clock_entry.rst
 eco-04,RTL of the area-flow commit,3,ABC &nf map,routed ECO on eco-03's database with every signal net routed again,19.2,0.0,2.6,0,0,-,58773,-,eco_repair.rst
 route-08,RTL of the area-flow commit,3,ABC &nf map,routed (release 1.1),12.6,0.0,5.9,0,0,8163.5,58799,1.19,release_1_1.rst
+route-09,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (views only; machine replaced),2.2,0.0,6.2,-,-,8195.9,59277,-,release_1_2.rst
+route-10,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed and ECO (one cell resized; machine replaced during sign-off),8.2,0.0,6.5,-,-,8195.9,59277,-,release_1_2.rst
+route-11,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (sign-off failed rebuilt on route-10's views),2.2,0.0,6.2,0,0,8195.9,59277,1.19,release_1_2.rst
+route-12,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (release 1.2),2.2,0.0,7.2,0,0,8195.9,59277,1.19,release_1_2.rst
