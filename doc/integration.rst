@@ -53,12 +53,12 @@ constrained with 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, which keeps e
 the west, each copy with its own SPEF and clock port and the row's own nets in a SPEF of their own, at SS
 for setup and at FF for hold, one corner a session. In run ``route-12``:
 
-=====================  ==================  ==================
-hop                    setup at SS         hold at FF
-=====================  ==================  ==================
-0 to 1, 1 to 2, 2 to 3 +349.1 ps           +121.0 ps
-inside the instances   +2.0 ps             +7.2 ps
-=====================  ==================  ==================
+=======================  ==================  ==================
+hop                      setup at SS         hold at FF
+=======================  ==================  ==================
+0 to 1, 1 to 2, 2 to 3   +349.1 ps           +121.0 ps
+inside the instances     +2.0 ps             +7.2 ps
+=======================  ==================  ==================
 
 The worst setup path of a hop runs from ``cfg_out_data[14]`` of one instance to ``cfg_out_data[9]`` of the
 next, and the worst hold path from ``cfg_out_data[6]`` to ``cfg_out_data[6]``. Inside the instances the worst
@@ -138,22 +138,22 @@ latency does not depend on ``inst_id``, the tables or the training engine.
 Hand-off files
 --------------
 
-==========================  ====================================  ===========================  =========
-file                        contents                              built by                     committed
-==========================  ====================================  ===========================  =========
-``build/views/dpd.gds``     layout, the SRAMs' own GDS merged     ``make gds``, ``make views`` no
-``views/dpd.lef``           abstract: size, pins, M1 to M7        ``make views``               yes
-                            obstructions, VDD and VSS on M7
-``views/dpd_ss.lib``        timing model at SS (0.63 V, 100 C)    ``make views``               yes
-``views/dpd_tt.lib``        timing model at TT                    ``make views``               yes
-``views/dpd_ff.lib``        timing model at FF                    ``make views``               yes
-``build/views/dpd.v``       final netlist, taps and fillers left  ``make final``, ``make views`` no
-                            out
-``build/views/dpd_*.spef``  parasitics at SS, TT and FF           ``make views``               no
-``build/views/dpd_*.sdc``   constraints of modes func and shift   ``make views``               no
-                            as the routed database holds them
-``model/``, ``tests/cases`` the NumPy model and its vectors       ``python3 model/gen_cases.py`` yes
-==========================  ====================================  ===========================  =========
+============================  ====================================  ===============================  =========
+file                          contents                              built by                         committed
+============================  ====================================  ===============================  =========
+``build/views/dpd.gds``       layout, the SRAMs' own GDS merged     ``make gds``, ``make views``     no
+``views/dpd.lef``             abstract: size, pins, M1 to M7        ``make views``                   yes
+                              obstructions, VDD and VSS on M7
+``views/dpd_ss.lib``          timing model at SS (0.63 V, 100 C)    ``make views``                   yes
+``views/dpd_tt.lib``          timing model at TT                    ``make views``                   yes
+``views/dpd_ff.lib``          timing model at FF                    ``make views``                   yes
+``build/views/dpd.v``         final netlist, taps and fillers left  ``make final``, ``make views``   no
+                              out
+``build/views/dpd_*.spef``    parasitics at SS, TT and FF           ``make views``                   no
+``build/views/dpd_*.sdc``     constraints of modes func and shift   ``make views``                   no
+                              as the routed database holds them
+``model/``, ``tests/cases``   the NumPy model and its vectors       ``python3 model/gen_cases.py``   yes
+============================  ====================================  ===============================  =========
 
 The models carry no on-chip variation, which the chip applies. Each output has a latest and an earliest
 clock-to-output arc, the earliest marked ``sdf_cond : "earliest"`` so that OpenSTA keeps both; other readers

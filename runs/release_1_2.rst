@@ -93,7 +93,8 @@ route-12's views and picture committed                      commit 9bff271
                                                             1,245 s
 ``signoff run signoff/dpd.toml --record`` at 9bff271        SIGNOFF PASS, 29 checks passed; its figures
                                                             are committed in 470d299
-``signoff run signoff/dpd.toml --release`` at 470d299       RELEASE2_RESULT
+``signoff run signoff/dpd.toml --release`` at 470d299       SIGNOFF PASS, 30 checks passed (record 17 of
+                                                            17 against route-12's own record); 932 s
 ==========================================================  ===============================================
 
 The lock check is not applicable in a clone outside the project's own checkout, since it has no locked copy

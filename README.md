@@ -183,7 +183,7 @@ Python 3 with NumPy and pytest, and the OpenROAD flow scripts' ASAP7 platform un
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, and the target, abutted-timing, row and feed-point checks on their bad inputs; it ends with `ci: 14 passed, 0 failed` |
+| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, and the target, abutted-timing, row and feed-point checks on their bad inputs; it ends with `ci: 14 passed, 0 failed`, which `.ci/run` printed after 1,007 s in a fresh clone of commit 1229e2c with empty build and home folders |
 | `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; 128 minutes on 8 threads in route-12 (on a shared machine), outside CI; it fails sign-off's `rebuilt` check unless the flow mirrors the cells as the committed views' run did (Open) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each; a stage reruns when the content of its inputs changes (its script, the settings files it names, the constraints) |
 | `make views` | the hand-off views from the final database into `build/views/`; `make views-commit` copies the LEF and Liberty files into `views/` |
