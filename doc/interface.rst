@@ -18,32 +18,32 @@ edge e until edge e+1, so that the neighbour samples it at edge e+1.
 Ports
 -----
 
-=======  ================  ===  =====  ==========================================================
-edge     port              dir  width  function
-=======  ================  ===  =====  ==========================================================
-north    ``core_clk``      in   1      clock, 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
-north    ``rst_n``         in   1      synchronous reset, active low
-north    ``blk_strobe``    in   1      block strobe, a one-cycle pulse every 32 cycles, shared by all instances
-north    ``inst_id``       in   2      instance position in the chain, counted from the west end (strap)
-north    ``smp_valid``     in   1      input sample valid
-north    ``smp_i``         in   12     input sample, in-phase, two's complement
-north    ``smp_q``         in   12     input sample, quadrature
-north    ``scan_en``       in   1      scan shift enable, 0 in mode ``func``
-north    ``scan_in``       in   8      scan chain inputs
-north    ``scan_out``      out  8      scan chain outputs
-west     ``cfg_in_valid``  in   1      chain word valid
-west     ``cfg_in_sop``    in   1      chain start of packet
-west     ``cfg_in_data``   in   16     chain word
-east     ``cfg_out_valid`` out  1      chain word valid, to the next instance
-east     ``cfg_out_sop``   out  1      chain start of packet
-east     ``cfg_out_data``  out  16     chain word
-south    ``dac_valid``     out  1      output sample valid
-south    ``dac_i``         out  12     output sample, in-phase
-south    ``dac_q``         out  12     output sample, quadrature
-south    ``fb_valid``      in   1      feedback sample valid
-south    ``fb_i``          in   12     feedback sample, in-phase
-south    ``fb_q``          in   12     feedback sample, quadrature
-=======  ================  ===  =====  ==========================================================
+=======  =================  ===  =====  ==========================================================
+edge     port               dir  width  function
+=======  =================  ===  =====  ==========================================================
+north    ``core_clk``       in   1      clock, 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
+north    ``rst_n``          in   1      synchronous reset, active low
+north    ``blk_strobe``     in   1      block strobe, a one-cycle pulse every 32 cycles, shared by all instances
+north    ``inst_id``        in   2      instance position in the chain, counted from the west end (strap)
+north    ``smp_valid``      in   1      input sample valid
+north    ``smp_i``          in   12     input sample, in-phase, two's complement
+north    ``smp_q``          in   12     input sample, quadrature
+north    ``scan_en``        in   1      scan shift enable, 0 in mode ``func``
+north    ``scan_in``        in   8      scan chain inputs
+north    ``scan_out``       out  8      scan chain outputs
+west     ``cfg_in_valid``   in   1      chain word valid
+west     ``cfg_in_sop``     in   1      chain start of packet
+west     ``cfg_in_data``    in   16     chain word
+east     ``cfg_out_valid``  out  1      chain word valid, to the next instance
+east     ``cfg_out_sop``    out  1      chain start of packet
+east     ``cfg_out_data``   out  16     chain word
+south    ``dac_valid``      out  1      output sample valid
+south    ``dac_i``          out  12     output sample, in-phase
+south    ``dac_q``          out  12     output sample, quadrature
+south    ``fb_valid``       in   1      feedback sample valid
+south    ``fb_i``           in   12     feedback sample, in-phase
+south    ``fb_q``           in   12     feedback sample, quadrature
+=======  =================  ===  =====  ==========================================================
 
 The data on ``dac_i``, ``dac_q`` and ``cfg_out_data`` is meaningful only while the matching valid is high.
 ``cfg_out_sop`` is low whenever ``cfg_out_valid`` is low.
@@ -70,7 +70,7 @@ at any other phase is a realignment:
   waiting for its boundary is latched at the realignment if the realignment may latch it (see Swap and capture
   arm). The block that starts at the realignment and every later block use the latest latched set, and the
   status shows such a swap done after the realignment's edge. A table write or swap whose last word is sampled
-at the realignment's edge is still dropped as pending.
+  at the realignment's edge is still dropped as pending.
 
 Samples
 -------

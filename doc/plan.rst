@@ -163,7 +163,7 @@ Predistorter
 ------------
 
 Let x[n] be the n-th sample released by the output buffer since the last restart, with x[n] = 0 for n < 0.
-For each sample the table index is idx(x) = min(xr^2 + xi^2, 2^22 - 1) >> 15, so that |x| = 2047 reaches
+For each sample the table index is idx(x) = min(xr^2 + xi^2, 2^22 - 1) >> 15, so that ``|x|`` = 2047 reaches
 index 127. The output is
 
     acc = sum over m = 0 .. MEM_TAPS-1 of x[n-m] * G_m,s(n)[idx(x[n-m])]
@@ -206,16 +206,16 @@ chain read, and by ``scan_en``.
 Memories
 --------
 
-============  =====================  ======================================  ===================  ==================
-RAM           macro                  contents                                read port            write port
-============  =====================  ======================================  ===================  ==================
-framer        ``fakeregfile_64x64``  4 blocks x 32 slots, two samples a word  framer (transform)   framer (samples)
-coefficient   ``fakeregfile_64x64``  32 bins x 2 sets                         equalizer            configuration
-output        ``fakeregfile_64x64``  4 blocks x 32 slots, two samples a word  output buffer        output buffer
-gain, per tap ``fakeregfile_128x64`` 128 entries, both sets in one word      predistorter         configuration
-capture       ``fakeram_256x64``     256 output and 256 feedback samples      training, reads      training
-result        ``fakeram7_128x64``    up to 90 training sums                   training, reads      training
-============  =====================  ======================================  ===================  ==================
+=============  ======================  =======================================  ===================  ==================
+RAM            macro                   contents                                 read port            write port
+=============  ======================  =======================================  ===================  ==================
+framer         ``fakeregfile_64x64``   4 blocks x 32 slots, two samples a word  framer (transform)   framer (samples)
+coefficient    ``fakeregfile_64x64``   32 bins x 2 sets                         equalizer            configuration
+output         ``fakeregfile_64x64``   4 blocks x 32 slots, two samples a word  output buffer        output buffer
+gain, per tap  ``fakeregfile_128x64``  128 entries, both sets in one word       predistorter         configuration
+capture        ``fakeram_256x64``      256 output and 256 feedback samples      training, reads      training
+result         ``fakeram7_128x64``     up to 90 training sums                   training, reads      training
+=============  ======================  =======================================  ===================  ==================
 
 The two-port register files take ``core_clk`` on both ports. The datapath owns the read ports of the
 coefficient and gain RAMs in every block, so the chain never reads them. Our simulation models (``tb/models``)
@@ -247,12 +247,12 @@ repair add to the synthesized cell area. The first full pass (run ``route-01``) 
 core of 20,128 um2. The outline is fixed at RTL freeze from these figures, on the grid that keeps macros flush
 with either edge on the pin tracks (width in steps of 0.432 um, height in steps of 2.16 um):
 
-===================  =====================  ===========
-                     width x height         area
-===================  =====================  ===========
-core                 115.776 x 174.960 um   20,256 um2
-die (2.16 um margin) 120.096 x 179.280 um   21,531 um2
-===================  =====================  ===========
+====================  =====================  ===========
+                      width x height         area
+====================  =====================  ===========
+core                  115.776 x 174.960 um   20,256 um2
+die (2.16 um margin)  120.096 x 179.280 um   21,531 um2
+====================  =====================  ===========
 
 The core's aspect is 1.511 and route-01's routed area fills 52.7% of it. The specification bounds the die at
 21,000 to 21,700 um2, which keeps utilization between about 52.3% and 54%. The flow no longer sizes the core

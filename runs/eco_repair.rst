@@ -45,18 +45,18 @@ The clock tree builder gives its eight root nets a non-default rule (``CTS_NDR_0
 spacing: 36 nm on M1 to M3, 48 nm on M4 and M5). The router tapers such a net to the default rule near its
 pins and writes the tapered paths without the rule, so route-05's routed database holds both kinds:
 
-==============================  ========  ===========  ===========
-net                             rule      paths        with rule
-==============================  ========  ===========  ===========
-``core_clk``                    NDR_0     26           19
-``clknet_0_core_clk``           NDR_0     17           9
-``core_clk_regs``               NDR_1     16           9
-``clknet_0_core_clk_regs``      NDR_1     27           17
-``clknet_1_0_0_core_clk_regs``  NDR_1     38           22
-``clknet_1_1_0_core_clk_regs``  NDR_1     42           22
-``u_train.engine_clk``          NDR_2     8            3
-``clknet_0_u_train.engine_clk`` NDR_2     58           42
-==============================  ========  ===========  ===========
+================================  ========  ===========  ===========
+net                               rule      paths        with rule
+================================  ========  ===========  ===========
+``core_clk``                      NDR_0     26           19
+``clknet_0_core_clk``             NDR_0     17           9
+``core_clk_regs``                 NDR_1     16           9
+``clknet_0_core_clk_regs``        NDR_1     27           17
+``clknet_1_0_0_core_clk_regs``    NDR_1     38           22
+``clknet_1_1_0_core_clk_regs``    NDR_1     42           22
+``u_train.engine_clk``            NDR_2     8            3
+``clknet_0_u_train.engine_clk``   NDR_2     58           42
+================================  ========  ===========  ===========
 
 When it reloads a routed database the router reads every path of these nets without its rule, so it holds
 the tapered ends at the pins, and the vias on them, to the rule's double spacing, and every one next to a
