@@ -61,8 +61,26 @@ run. Route-12's hold at FF came out 1 ps better than route-11's, and its Liberty
 more than sign-off's 1% on some arcs, so a fresh ``make signoff`` fails ``rebuilt`` unless it happens to
 mirror as the run whose views are committed. Route-10's departure may have had the same cause; its database
 is gone, so that was not checked. Taking ``optimize_mirroring`` out of the flow changes the layout and was
-not tried in a full run. Until the flow repeats itself, a release is made as this one was: the release run's
-own views are committed, and sign-off is run again on that run's database at that commit.
+tried only in the scratch run route-13 (below). Until the flow repeats itself, a release is made as this one
+was: the release run's own views are committed, and sign-off is run again on that run's database at that
+commit.
+
+Route-13: the flow without ``optimize_mirroring`` (scratch)
+-----------------------------------------------------------
+
+Route-13 is a clone of commit f6b6f89 with the ``optimize_mirroring`` line taken out of
+``flow/cts_repair.tcl`` (not committed), started from a copy of route-12's build folder, so that ``make gds
+timing-final THREADS=8`` ran again from the tree-repair stage. Its tree-repair database has 59,187 cells and
+8,189.3 um2 of cells (route-12: 59,277 and 8,195.9), and global routing read setup +0.3 ps at SS, hold
++15.0 ps at FF and no overflow (route-12: +0.0 ps, +15.0 ps). Detailed routing ended with 0 markers, the ECO
+found every slack within its margins, and the flow's final report read setup +4.8 ps at SS, hold +6.3 ps at
+FF and +36.0 ps at SS, the latest clock pin 306.9 ps at SS with 44.7 ps of skew, and port offsets of 13.7 ps
+at SS and 15.2 ps at FF (route-12: +2.2 ps, +7.2 ps, 307.8 ps, 45.3 ps, 12.7 ps, 14.1 ps). Taking
+``optimize_mirroring`` out therefore cost no timing in this run. No sign-off, views or own checks were run on
+route-13, and it was run to the end once, so whether the rest of the flow repeats is not shown.
+
+A second copy, started at the same time, and two stray ``make`` processes of aborted starts of it ran four
+detailed routes at once, and the machine ran out of memory; that copy's results are not used.
 
 Route-12
 --------
@@ -115,5 +133,7 @@ Not checked
   folder to SIGNOFF PASS on this release. The views that the release's sign-off compared were built by the
   same run's ``make views``.
 - The scratch runs of the tree-repair stage ran two repeats each way; that two runs without
-  ``optimize_mirroring`` were equal does not prove the rest of the flow repeatable.
+  ``optimize_mirroring`` were equal does not prove the rest of the flow repeatable, and route-13 was run
+  once to the end, so it does not show that either.
+- Route-13's database had no sign-off, no views and none of our own checks.
 - The lock check was not applicable in the clones (above).

@@ -23,3 +23,4 @@ route-09,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (views only; machi
 route-10,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed and ECO (one cell resized; machine replaced during sign-off),8.2,0.0,6.5,-,-,8195.9,59277,-,release_1_2.rst
 route-11,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (sign-off failed rebuilt on route-10's views),2.2,0.0,6.2,0,0,8195.9,59277,1.19,release_1_2.rst
 route-12,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (release 1.2),2.2,0.0,7.2,0,0,8195.9,59277,1.19,release_1_2.rst
+route-13,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed from route-12 tree without optimize_mirroring (scratch; flow edit not committed),4.8,0.0,6.3,0,0,8189.3,59187,-,release_1_2.rst

@@ -113,9 +113,10 @@ Open:
   with 8 threads, with one thread around `optimize_mirroring` and with address randomization off, gave six
   different databases; two runs without `optimize_mirroring` wrote the same database byte for byte. Those few
   cells move hold by about 1 ps and the Liberty arcs beyond sign-off's 1%, so a fresh `make signoff` fails
-  `rebuilt` against committed views unless it happens to mirror the same way. Taking `optimize_mirroring` out
-  (it cut placed wire length by 1.9%) changes the layout and was not tried in a full run
-  (`runs/release_1_2.rst`).
+  `rebuilt` against committed views unless it happens to mirror the same way. Without `optimize_mirroring`,
+  scratch run route-13 (flow edit not committed) routed to 0 markers with setup +4.8 ps and hold +6.3 ps in
+  the flow's final report, against route-12's +2.2 ps and +7.2 ps; it had no sign-off and ran once
+  (`runs/release_1_2.rst`). The flow change and a release from it are not done.
 - the extra draws of sign-off's mutants on the final bench (seeds 11 to 16, `runs/mutants.rst`) pass their
   bars except seed 14, which catches 25 of 30 over all modules, one short of 85%. Five of its eight
   survivors are proved to change no port, but sign-off counts them as survivors. We found no value defined
