@@ -19,7 +19,7 @@ STAMPS := $(BUILD_DIR)/stamps
 REPORTS := $(BUILD_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-scan test-scan unit ci check-targets test-targets check-abutted test-abutted
+.PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-ram-writes test-ram-writes check-scan test-scan unit ci check-targets test-targets check-abutted test-abutted
 .PHONY: power-sources check-power-sources test-power-sources power-breakdown test-power-breakdown
 .PHONY: cts grt route eco final gds timing-final picture-routed check-layout-final signoff
 all: ci-flow
@@ -198,6 +198,21 @@ test-fourstate:
 	  || { cat $(CHECKS)/test_fourstate.log; echo "test-fourstate: no unknown dac_valid reported"; exit 1; }
 	@echo "test-fourstate: the bad RTL fails as expected"
 
+# Every bench run with write probes on the training RAMs: no write after edge a + 3 of a reset before the next arm
+check-ram-writes:
+	@scripts/ram_writes.sh --out $(CHECKS)/ram_writes
+
+# The write check must fail on the engine of release 1.1, whose pipeline keeps a sum's write through a reset
+test-ram-writes:
+	@mkdir -p $(CHECKS)
+	@if scripts/ram_writes.sh --patch tests/cases/ram_writes_bad/pipeline_no_reset.patch \
+	    --out $(CHECKS)/ram_writes_bad "+test=errors +then=capture_reset" > $(CHECKS)/test_ram_writes.log 2>&1; then \
+	  cat $(CHECKS)/test_ram_writes.log; echo "test-ram-writes: the bad RTL passed"; exit 1; \
+	fi
+	@grep -q "^MISMATCH edge [0-9]*: result RAM: word" "$(CHECKS)/ram_writes_bad/test=errors,then=capture_reset.log" \
+	  || { cat $(CHECKS)/test_ram_writes.log; echo "test-ram-writes: no late result RAM write reported"; exit 1; }
+	@echo "test-ram-writes: the bad RTL fails as expected"
+
 # Scan shift through every chain of the netlist
 check-scan: $(BUILD_DIR)/3_3_placed.odb
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
@@ -342,7 +357,8 @@ ci:
 	@signoff run signoff/dpd.toml --early $(BUILD_DIR)/3_3_placed.odb --out $(SIGNOFF_CI)/early
 	@$(MAKE) --no-print-directory check-fourstate test-fourstate check-scan test-scan test-targets test-abutted test-row
 	@$(MAKE) --no-print-directory check-power-sources test-power-sources FINAL_ODB=$(BUILD_DIR)/3_3_placed.odb
-	@echo "ci: 14 passed, 0 failed"
+	@$(MAKE) --no-print-directory test-ram-writes check-ram-writes
+	@echo "ci: 16 passed, 0 failed"
 
 # SIGN-OFF
 # The whole flow from a clean build folder to the GDS, sign-off, and our own
@@ -350,7 +366,8 @@ ci:
 # input; every part runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/dpd
 SIGNOFF_CHECKS ?= check-power-sources test-power-sources power-breakdown test-power-breakdown check-layout-final test-check check-targets test-targets \
-  check-abutted test-abutted check-row test-row check-models test-models check-fourstate test-fourstate check-scan test-scan
+  check-abutted test-abutted check-row test-row check-models test-models check-fourstate test-fourstate check-scan test-scan \
+  check-ram-writes test-ram-writes
 signoff:
 	@test "$(BUILD_DIR)" = build/dpd || { echo "signoff: signoff/dpd.toml reads build/dpd, not $(BUILD_DIR)"; exit 1; }
 	rm -rf $(BUILD_DIR)

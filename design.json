@@ -28,6 +28,7 @@
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_128x64.sv",
+      "tb/dpd_ram_writes.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],
@@ -43,7 +44,7 @@
       "+test=chain",
       "+test=train_early",
       "+test=train_late",
-      "+test=errors",
+      "+test=errors +then=capture_reset",
       "+test=startup",
       "+test=idle"
     ]

@@ -1331,6 +1331,110 @@ def check_reset_during_training(case, result, note):
                       f"a full run with lag {training['lag']} after them")
 
 
+# The engine writes a feedback pair to the capture RAM two edges after the port samples the pair's second
+# sample, and one edge later when an output pair takes the single port in that edge. A reset whose first edge
+# a comes one edge before that second sample, with the DAC sampling the second output of a pair at a + 3,
+# finds the feedback pair still waiting at a + 3.
+PAIR_RESET = 100
+
+
+def run_capture_reset(mem_taps):
+    case = Case("capture_reset", 2, 52000, mem_taps, 1313, strobes=False)
+    stim = case.stim
+    coef = fir_coefficients([1.0, 0.12 - 0.08j, -0.05 + 0.03j, 0.02j])
+    gains = memory_gains(mem_taps)
+    start = prologue(case, coef, gains)
+    stim.strobes(STROBE_FIRST, stim.edges)
+
+    # set 0 serves after every reset
+    case.cursor = start + LATENCY + 1
+    case.load(coef, gains)
+
+    # a first run whose captures complete, ended in its lag search
+    boundary = next_boundary(case)
+    result = armed_run(case, mem_taps, boundary, 3)
+    searching = result.trainings[-1]["complete"] + 400
+    stim.reset(searching, searching + 1)
+    case.cursor = searching + 1 + RESET_DEPTH
+
+    # one-cycle and two-cycle resets with a pair waiting, each read twice with no arm between
+    boundary = next_boundary(case)
+    first = waiting_pair_reset(case, mem_taps, boundary, 1, 7)
+    first.update(pair_reads(case, first["low"] + 1 + RESET_DEPTH, first["pair"]))
+    boundary = next_boundary(case)
+    second = waiting_pair_reset(case, mem_taps, boundary, 2, 11)
+    second.update(pair_reads(case, second["low"] + 2 + RESET_DEPTH, second["pair"]))
+
+    # a third pair left waiting, then an arm with no read between, and a full run
+    boundary = next_boundary(case)
+    third = waiting_pair_reset(case, mem_taps, boundary, 1, 2)
+    boundary = next_boundary(case)
+    lag = 9
+    result = armed_run(case, mem_taps, boundary, lag)
+    training = result.trainings[-1]
+    words = len(training["words"])
+    status = case.read(pk.STATUS, 5, at=training["complete"] + TRAIN_BOUND + 1)
+    full = [case.read(pk.CAPTURE_FEEDBACK + 4 * (third["pair"] - 1), 12),
+            case.read(pk.CAPTURE_OUTPUT + 4 * (third["pair"] - 1), 12),
+            case.read(pk.RESULT, 4 * words + 4)]
+
+    result = checked(case, mem_taps)
+    case.finish(last_event(result))
+    result = checked(case, mem_taps)
+
+    ended = result.interrupted
+    assert [(item["edge"], item["state"]) for item in ended] == [
+        (searching + RESET_DEPTH, "computing"), (first["low"] + RESET_DEPTH, "capturing"),
+        (second["low"] + RESET_DEPTH, "capturing"), (third["low"] + RESET_DEPTH, "capturing")], ended
+    slots = {edge: slots for edge, _, slots in case.reads}
+    for note in (first, second):
+        reads = [[read_values(result, edge, slots[edge]) for edge in note[key]] for key in ("first", "second")]
+        assert reads[0] == reads[1] and all(isinstance(word, NotGiven) for words in reads[0] for word in words)
+        assert read_values(result, note["status"], 5)[0] & 0xC == 0
+    assert len(result.trainings) == 2 and training["lag"] == lag, training["lag"]
+    status = read_values(result, status, 5)
+    assert status[0] & 0xC == 0x8 and status[3] == lag, status
+    assert all(isinstance(word, int) for edge in full for word in read_values(result, edge, slots[edge]))
+    case.notes.append(f"pairs waiting at one-cycle resets from {first['low']} and {third['low']} and at a "
+                      f"two-cycle reset from {second['low']}, feedback pairs {first['pair']}, {second['pair']} "
+                      f"and {third['pair']}, a full run with lag {lag} after the last")
+    return case, result
+
+
+def next_boundary(case):
+    """The first boundary at which a new run's traffic, starting two blocks earlier, follows the last sample."""
+    quiet = max([case.cursor] + np.flatnonzero(case.stim.smp_valid).tolist())
+    return boundary_at_or_after(quiet + 96)
+
+
+def waiting_pair_reset(case, mem_taps, boundary, width, lag):
+    """Arms a run to latch at boundary and ends its capture with a reset of width cycles whose edge a + 3 finds
+    a feedback pair waiting for the capture RAM behind an output pair."""
+    stim = case.stim
+    result = armed_run(case, mem_taps, boundary, lag)
+    opens = boundary + LATENCY
+    outputs = [edge for edge, *_ in result.dac if edge >= opens][:arith.TRAIN_CAPTURE]
+    feedback = [int(edge) for edge in np.flatnonzero(stim.fb_valid) if edge >= opens][:arith.TRAIN_CAPTURE]
+    output_index = {edge: k for k, edge in enumerate(outputs)}
+    feedback_index = {edge: k for k, edge in enumerate(feedback)}
+    low = next(a for a in range(opens + PAIR_RESET, outputs[-1] - 3)
+               if output_index.get(a + 3, 0) % 2 == 1 and feedback_index.get(a + 1, 0) % 2 == 1)
+    stim.reset(low, low + width)
+    case.cursor = low + width + RESET_DEPTH
+    return dict(low=low, width=width, pair=feedback_index[low + 1] // 2)
+
+
+def pair_reads(case, after, pair):
+    """From edge after, the feedback pairs from the one before the waiting pair to the one after it and the
+    output pairs at the same addresses, then the same reads 200 edges later, then the registers."""
+    feedback = pk.CAPTURE_FEEDBACK + 4 * (pair - 1)
+    output = pk.CAPTURE_OUTPUT + 4 * (pair - 1)
+    first = [case.read(feedback, 12, at=after), case.read(output, 12)]
+    second = [case.read(feedback, 12, at=case.cursor + 200), case.read(output, 12)]
+    status = case.read(pk.STATUS, 5)
+    return dict(first=first, second=second, status=status)
+
+
 def run_startup(mem_taps):
     case = Case("startup", 3, 8000, mem_taps, 1111)
     stim = case.stim
@@ -1426,6 +1530,7 @@ RUNS = {
     "errors": run_errors,
     "startup": run_startup,
     "idle": run_idle,
+    "capture_reset": run_capture_reset,
 }
 
 

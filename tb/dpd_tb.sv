@@ -107,8 +107,13 @@ module dpd_tb;
   logic [79:0] idle_word;
 
   // RESULTS
+  int case_index;
+  int run_failures;
+  int run_latency_count;
+  int run_latency_largest;
   int mismatches;
   int vector_errors;
+  bit case_closed;
   int dac_matched;
   int cfg_matched;
   int outputs_seen;
@@ -118,6 +123,7 @@ module dpd_tb;
   int latency_smallest;
   bit run_done;
   bit finishing;
+  bit stopping;
 
   // INDEPENDENT MODEL STATE
   bit       tracking;
@@ -152,6 +158,21 @@ module dpd_tb;
   int       packet_length;
   int       packet_position;
   bit       read_answered;
+
+  // RAM WRITES AFTER A RESET
+  // Probes bound to the training engine's RAM macros count their writes, in builds that add the bind file,
+  // and +ram_probes=1 says so. No write may follow edge a + 3 of a reset until the next arm. The reset that
+  // starts the simulation acts on an unknown state and bars nothing.
+  int       ram_probes;
+  bit       first_reset_seen;
+  bit       first_reset_over;
+  bit       writes_barred;
+  bit       writes_barred_next;
+  int       barring_reset;
+  int       capture_writes_seen;
+  int       result_writes_seen;
+  int       capture_writes;
+  int       result_writes;
 
   // WORDS NOT GIVEN
   logic [15:0] remembered_word [0:KEY_COUNT-1];
@@ -216,17 +237,19 @@ module dpd_tb;
   endtask
 
   // REPORTING
-  task automatic finish_run();
-    if (finishing) begin
+  // A run may hold several cases, each with its own summary, and ends with one verdict over them all. The
+  // caller goes on after the verdict until $finish takes effect, so every line printed later checks run_done.
+  // No task waits for time or calls itself through others, since Verilator keeps such a task as a member
+  // function, and sign-off's split build of the bench failed to declare one.
+  task automatic close_case();
+    string writes_shown;
+
+    if (case_closed) begin
       return;
     end
-    finishing = 1'b1;
-    if (vector_errors == 0 && (carries_samples || latency_count > 0)) begin
-      if (latency_count > 0) begin
-        $display("FIGURE latency_cycles %0d", latency_largest);
-      end else begin
-        report_mismatch(-1, "latency: the run carries samples but no sample left the macro");
-      end
+    case_closed = 1'b1;
+    if (vector_errors == 0 && carries_samples && latency_count == 0) begin
+      report_mismatch(-1, "latency: the run carries samples but no sample left the macro");
     end
     if (vector_errors == 0 && measures_throughput) begin
       report_throughput();
@@ -234,29 +257,47 @@ module dpd_tb;
     if (latency_count == 0) begin
       latency_smallest = 0;
     end
-    $display("SUMMARY test=%0s edges=%0d accepted=%0d overflowed=%0d discarded=%0d realignments=%0d dac_outputs=%0d latency=%0d..%0d dac_vectors=%0d/%0d chain_words=%0d cfg_vectors=%0d/%0d mismatches=%0d",
+    if (ram_probes == 0) begin
+      writes_shown = "unprobed";
+    end else begin
+      writes_shown = $sformatf("%0d/%0d", capture_writes, result_writes);
+    end
+    if (vector_errors == 0 && latency_count > 0) begin
+      run_latency_count += latency_count;
+      if (latency_largest > run_latency_largest) begin
+        run_latency_largest = latency_largest;
+      end
+    end
+    $display("SUMMARY test=%0s edges=%0d accepted=%0d overflowed=%0d discarded=%0d realignments=%0d dac_outputs=%0d latency=%0d..%0d dac_vectors=%0d/%0d chain_words=%0d cfg_vectors=%0d/%0d ram_writes=%0s mismatches=%0d",
              test_name, stim_edges, accepted_samples, overflow_samples, discarded_samples, realignments,
              outputs_seen, latency_smallest, latency_largest, dac_matched, dac_event_count, chain_words_seen,
-             cfg_matched, cfg_event_count, mismatches + vector_errors);
+             cfg_matched, cfg_event_count, writes_shown, mismatches + vector_errors);
+  endtask
+
+  task automatic finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    close_case();
+    if (run_latency_count > 0) begin
+      $display("FIGURE latency_cycles %0d", run_latency_largest);
+    end
     run_done = 1'b1;
-    if (mismatches == 0 && vector_errors == 0) begin
+    if (run_failures == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
     end
     $finish;
-
-    // Nothing may print after the verdict, so the caller stops here
-    forever begin
-      @(posedge core_clk);
-    end
   endtask
 
   task automatic report_mismatch(input int edge_index, input string message);
-    if (run_done) begin
+    if (run_done || stopping) begin
       return;
     end
     mismatches++;
+    run_failures++;
     if (edge_index >= 0) begin
       $display("MISMATCH edge %0d: %0s", edge_index, message);
     end else begin
@@ -264,21 +305,29 @@ module dpd_tb;
     end
     if (mismatches == MISMATCH_LIMIT) begin
       $display("stopping after %0d mismatches", MISMATCH_LIMIT);
-      finish_run();
+      stopping = 1'b1;
     end
   endtask
 
   task automatic setup_failure(input string message);
+    if (run_done) begin
+      return;
+    end
     $display("ERROR %0s", message);
     vector_errors++;
+    run_failures++;
     finish_run();
   endtask
 
   task automatic vector_error(input string message);
+    if (run_done) begin
+      return;
+    end
     if (vector_errors < MISMATCH_LIMIT) begin
       $display("ERROR vector file: %0s", message);
     end
     vector_errors++;
+    run_failures++;
   endtask
 
   // VECTOR LOADING
@@ -288,6 +337,7 @@ module dpd_tb;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       setup_failure($sformatf("cannot open %0s", path));
+      return;
     end
     $fclose(handle);
   endtask
@@ -309,12 +359,24 @@ module dpd_tb;
     end
 
     read_hex_file("params.hex", path);
+    if (run_done) begin
+      return;
+    end
     $readmemh(path, params);
     read_hex_file("stim.hex", path);
+    if (run_done) begin
+      return;
+    end
     $readmemh(path, stim);
     read_hex_file("dac.hex", path);
+    if (run_done) begin
+      return;
+    end
     $readmemh(path, dac_events);
     read_hex_file("cfg.hex", path);
+    if (run_done) begin
+      return;
+    end
     $readmemh(path, cfg_events);
 
     // Parameters
@@ -495,6 +557,20 @@ module dpd_tb;
     reset_port_history = {reset_port_history[RESET_DELAY-2:0], word[73]};
     internal_reset_before = internal_reset;
 
+    // Writes barred at this edge and after it
+    writes_barred = writes_barred_next;
+    if (internal_reset && first_reset_over) begin
+      if (!writes_barred_next) begin
+        barring_reset = edge_index - RESET_DELAY;
+      end
+      writes_barred_next = 1'b1;
+    end
+    if (internal_reset) begin
+      first_reset_seen = 1'b1;
+    end else if (first_reset_seen) begin
+      first_reset_over = 1'b1;
+    end
+
     if (!tracking) begin
       chain_expect_known = 1'b0;
       if (!internal_reset) begin
@@ -565,6 +641,9 @@ module dpd_tb;
     if (!word[44]) begin
       packet_open = 1'b0;
     end else if (word[43]) begin
+      if (data[15:13] == 3'd3 && data[8:0] == 9'd0 && (data[12] || data[11:10] == word[71:70])) begin
+        writes_barred_next = 1'b0;
+      end
       packet_length = int'(data[8:0]);
       packet_position = 0;
       packet_open = (packet_length != 0);
@@ -697,6 +776,26 @@ module dpd_tb;
       end
     end
 
+    // Training RAM writes at the edge before
+    if (dpd_ram_writes::capture_count != capture_writes_seen) begin
+      capture_writes_seen = dpd_ram_writes::capture_count;
+      capture_writes++;
+      if (writes_barred) begin
+        report_mismatch(edge_index - 1, $sformatf("capture RAM: word %h written with %h after edge %0d, a + 3 of the reset from edge %0d, and before any arm",
+                                                  dpd_ram_writes::capture_address, dpd_ram_writes::capture_data,
+                                                  barring_reset + RESET_DELAY, barring_reset));
+      end
+    end
+    if (dpd_ram_writes::result_count != result_writes_seen) begin
+      result_writes_seen = dpd_ram_writes::result_count;
+      result_writes++;
+      if (writes_barred) begin
+        report_mismatch(edge_index - 1, $sformatf("result RAM: word %h written with %h after edge %0d, a + 3 of the reset from edge %0d, and before any arm",
+                                                  dpd_ram_writes::result_address, dpd_ram_writes::result_data,
+                                                  barring_reset + RESET_DELAY, barring_reset));
+      end
+    end
+
     // Chain words pass one cycle later
     if (own_judged && chain_expect_known) begin
       if (chain_expect_valid) begin
@@ -759,7 +858,28 @@ module dpd_tb;
   endtask
 
   // STATE
+  task automatic clear_run();
+    case_index = 0;
+    run_failures = 0;
+    run_latency_count = 0;
+    run_latency_largest = 0;
+    run_done = 1'b0;
+    finishing = 1'b0;
+    stopping = 1'b0;
+    first_reset_seen = 1'b0;
+    first_reset_over = 1'b0;
+    writes_barred = 1'b0;
+    writes_barred_next = 1'b0;
+    barring_reset = 0;
+    capture_writes_seen = 0;
+    result_writes_seen = 0;
+    if (!$value$plusargs("ram_probes=%d", ram_probes)) begin
+      ram_probes = 0;
+    end
+  endtask
+
   task automatic clear_state();
+    case_closed = 1'b0;
     mismatches = 0;
     vector_errors = 0;
     dac_matched = 0;
@@ -769,8 +889,8 @@ module dpd_tb;
     latency_count = 0;
     latency_largest = 0;
     latency_smallest = 0;
-    run_done = 1'b0;
-    finishing = 1'b0;
+    capture_writes = 0;
+    result_writes = 0;
     tracking = 1'b0;
     judged_from = 0;
     reset_port_history = '1;
@@ -800,6 +920,8 @@ module dpd_tb;
     read_answered = 1'b0;
     dac_event_index = 0;
     cfg_event_index = 0;
+    dac_event_count = 0;
+    cfg_event_count = 0;
     stim_edges = 0;
     first_checked_edge = 0;
     carries_samples = 1'b0;
@@ -811,43 +933,69 @@ module dpd_tb;
   endtask
 
   // RUN
+  // A second case follows the first without a gap, and its stimulus starts with a reset
   initial begin
+    string       first_name;
+    string       second_name;
+    string       names [2];
+    int          case_count;
     logic [79:0] word;
     int          edge_index;
     bit          clocking_edges;
 
+    clear_run();
     clear_state();
     drive('0);
 
-    if (!$value$plusargs("test=%s", test_name)) begin
+    case_count = 0;
+    if ($value$plusargs("test=%s", first_name)) begin
+      case_count = $value$plusargs("then=%s", second_name) ? 2 : 1;
+    end else begin
       setup_failure("no +test=<run> given");
     end
-    load_vectors();
-    latency_smallest = LATENCY * 4;
-    $display("RUN test=%0s edges=%0d first_checked=%0d dac_events=%0d cfg_events=%0d period_ns=%0.3f",
-             test_name, stim_edges, first_checked_edge, dac_event_count, cfg_event_count, period_from_plusargs());
-
-    edge_index = 0;
-    clocking_edges = 1'b1;
-    while (clocking_edges) begin
-      if (edge_index > 0) begin
-        @(negedge core_clk);
-      end
-      observe(edge_index);
-      if (edge_index >= stim_edges && dac_event_index >= dac_event_count &&
-          cfg_event_index >= cfg_event_count && flight_count == 0) begin
-        clocking_edges = 1'b0;
-      end else if (edge_index > edge_limit) begin
-        report_mismatch(edge_index, "bench: run did not end by its edge limit");
-        clocking_edges = 1'b0;
-      end else begin
-        word = (edge_index < stim_edges) ? stim[edge_index] : idle_word;
-        drive(word);
-        track(edge_index, word);
-        edge_index++;
-      end
+    names[0] = first_name;
+    names[1] = second_name;
+    if (ram_probes == 0 && !run_done) begin
+      $display("RAM writes are not probed in this run");
     end
-    final_checks(edge_index);
+
+    for (int c = 0; c < case_count && !run_done && !stopping; c++) begin
+      if (c > 0) begin
+        close_case();
+        clear_state();
+      end
+      test_name = names[c];
+      load_vectors();
+      if (run_done) begin
+        break;
+      end
+      case_index++;
+      latency_smallest = LATENCY * 4;
+      $display("RUN test=%0s edges=%0d first_checked=%0d dac_events=%0d cfg_events=%0d period_ns=%0.3f",
+               test_name, stim_edges, first_checked_edge, dac_event_count, cfg_event_count, period_from_plusargs());
+
+      edge_index = 0;
+      clocking_edges = 1'b1;
+      while (clocking_edges && !run_done && !stopping) begin
+        if (edge_index > 0) begin
+          @(negedge core_clk);
+        end
+        observe(edge_index);
+        if (edge_index >= stim_edges && dac_event_index >= dac_event_count &&
+            cfg_event_index >= cfg_event_count && flight_count == 0) begin
+          clocking_edges = 1'b0;
+        end else if (edge_index > edge_limit) begin
+          report_mismatch(edge_index, "bench: run did not end by its edge limit");
+          clocking_edges = 1'b0;
+        end else begin
+          word = (edge_index < stim_edges) ? stim[edge_index] : idle_word;
+          drive(word);
+          track(edge_index, word);
+          edge_index++;
+        end
+      end
+      final_checks(edge_index);
+    end
     finish_run();
   end
 
@@ -865,20 +1013,28 @@ module dpd_tb;
     if (lost_samples > 0) begin
       report_mismatch(-1, $sformatf("latency: %0d accepted samples never left", lost_samples));
     end
+    if (dpd_ram_writes::capture_probes != ram_probes || dpd_ram_writes::result_probes != ram_probes) begin
+      report_mismatch(-1, $sformatf("bench: %0d write probes on the capture RAM and %0d on the result RAM, expected %0d each",
+                                    dpd_ram_writes::capture_probes, dpd_ram_writes::result_probes, ram_probes));
+    end
   endtask
 
   // WATCHDOG
   initial begin
     real period;
+    int  watched;
     period = period_from_plusargs();
-    #(period * 4.0);
-    wait (stim_edges > 0 || run_done);
-    #(period * real'(edge_limit + 256));
-    if (!run_done) begin
-      run_done = 1'b1;
-      $display("ERROR watchdog: the run passed %0d edges without ending", edge_limit + 256);
-      $display("BENCH FAIL");
-      $finish;
+    watched = 0;
+    while (!run_done) begin
+      wait (case_index != watched || run_done);
+      watched = case_index;
+      #(period * real'(edge_limit + 256));
+      if (!run_done && case_index == watched) begin
+        run_done = 1'b1;
+        $display("ERROR watchdog: test=%0s passed %0d edges without ending", test_name, edge_limit + 256);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
   end
 
