@@ -140,10 +140,13 @@ Open:
   - seed 14 #10, the `reset` net: a port changes only from a power-up state with the engine running and its
     gate closed, which no bench can set; no proof.
 - a one-cycle reset during a capture can leave a feedback pair waiting for the capture RAM, and the engine
-  writes it at the next opening of its clock gate, after edge a + 3. The interface says that nothing is
-  written after a + 3. The first RAM access of a chain read comes one edge after that write, so no read in
-  our runs differs, but we have no proof that no port can show it. It was found by reading the RTL and the
-  `errors` run's waveform, and the RTL was not changed for it in this release.
+  writes it at the next opening of its clock gate, after edge a + 3. A reset of two cycles writes it at
+  a + 4. The interface says that nothing is written after a + 3. `make check-ram-writes` runs the bench with
+  probes on the two training RAMs, and it fails on the RTL of commit 2ea40b1 in the `errors` run and in the
+  new `capture_reset` case, which resets the engine with a pair waiting (`runs/capture_reset.rst`). Sign-off's
+  bench cannot hold the probes, and it passes. The first RAM access of a chain read comes one edge after
+  that write, and the word is one that the ended run may have written by a + 3, so no read in our runs
+  differs, but we have no proof that no port can show it. The RTL was not changed for it.
 - branch coverage is 99.585% (480 of 482), under 99.6%: the two `default` arms of the twiddle tables in
   `dpd_fft_stage` cannot be reached.
 - the cause of the router's DRT-1231 on a reloaded routed database is not known; the ECO avoids it by
@@ -184,11 +187,12 @@ Python 3 with NumPy and pytest, and the OpenROAD flow scripts' ASAP7 platform un
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, and the target, abutted-timing, row and feed-point checks on their bad inputs; it ends with `ci: 14 passed, 0 failed`, which `.ci/run` printed after 1,007 s in a fresh clone of commit 1229e2c with empty build and home folders |
+| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row and feed-point checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 16 passed, 0 failed`. With 14 steps it printed `ci: 14 passed, 0 failed` after 1,007 s from `.ci/run` in a fresh clone of commit 1229e2c with empty build and home folders. On the RTL of commit 2ea40b1 it stops at `check-ram-writes` (Open) |
 | `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; 128 minutes on 8 threads in route-12 (on a shared machine), outside CI; it fails sign-off's `rebuilt` check unless the flow mirrors the cells as the committed views' run did (Open) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each; a stage reruns when the content of its inputs changes (its script, the settings files it names, the constraints) |
 | `make views` | the hand-off views from the final database into `build/views/`; `make views-commit` copies the LEF and Liberty files into `views/` |
 | `make check-targets`, `check-abutted`, `check-row`, `check-models`, `check-power-sources`, `check-scan`, `check-fourstate` | our own checks on the final database, each with a `test-` target that shows it failing on a bad input |
+| `make check-ram-writes`, `test-ram-writes` | the bench runs with write probes bound to the capture and result RAMs, which fail on a write after edge a + 3 of a reset before the next arm, and the same on the engine of release 1.1 (`runs/capture_reset.rst`) |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` from the NumPy model |
 
 `build/` holds every result and is never committed.
