@@ -504,9 +504,11 @@ module dpd_train #(
     end
   end
 
-  // The window timer starts at the edge after train_latch, which is edge B + 2
+  // The window timer starts at the edge after train_latch, which is edge B + 2.
+  // The reset clears the capture in its own edge. A feedback pair still waiting for the RAM would otherwise
+  // be written after the reset, at its next edge or, after a one-cycle reset, at the gate's next opening.
   always_ff @(posedge engine_clk) begin
-    if (state == IDLE) begin
+    if (reset || state == IDLE) begin
       timer <= 9'd0;
       dac_window <= 1'b0;
       feedback_window <= 1'b0;
