@@ -6,7 +6,9 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 # Empty keeps the RTL's own MEM_TAPS
 MEM_TAPS ?=
-THREADS ?= 8
+# Results repeat exactly only at one thread count, so make signoff refuses another
+SIGNOFF_THREADS := 8
+THREADS ?= $(SIGNOFF_THREADS)
 BUILD_DIR ?= build/dpd
 FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_JSON MEM_TAPS THREADS BUILD_DIR FLOW_HOME
@@ -21,6 +23,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn place timing-placed ir-placed picture check-layout check-constraints ci-flow test-check clean-flow FORCE check-fourstate test-fourstate check-ram-writes test-ram-writes check-scan test-scan unit ci check-targets test-targets check-abutted test-abutted
 .PHONY: power-sources check-power-sources test-power-sources power-breakdown test-power-breakdown
+.PHONY: compare-builds test-compare-builds
 .PHONY: cts grt route eco final gds timing-final picture-routed check-layout-final signoff
 all: ci-flow
 
@@ -278,6 +281,34 @@ test-power-sources: $(FINAL_ODB)
 	  echo "test-power-sources: $$file fails as expected"; \
 	done
 
+# REPEATABILITY
+# Two build folders of one commit, stage by stage: each database written out as DEF
+# with its global-route guides, the netlists, parasitics, GDS and views
+COMPARE_OUT ?= build/checks/compare_builds
+compare-builds:
+	@test -n "$(COMPARE_A)" -a -n "$(COMPARE_B)" || { echo "compare-builds: give COMPARE_A and COMPARE_B"; exit 1; }
+	@mkdir -p $(COMPARE_OUT)
+	@openroad -python -exit scripts/compare_builds.py --a $(COMPARE_A) --b $(COMPARE_B) --out $(COMPARE_OUT) \
+	  > $(COMPARE_OUT)/compare.log 2>&1 || { grep -vE "^(OpenROAD|Features|This program|Components|\[)" $(COMPARE_OUT)/compare.log; exit 1; }
+	@grep -vE "^(OpenROAD|Features|This program|Components|\[)" $(COMPARE_OUT)/compare.log
+
+# The comparison must fail on a mirrored macro and a changed gate, and must not
+# count a SPEF's date as a difference
+test-compare-builds:
+	@rm -rf $(CHECKS)/compare_bad && mkdir -p $(CHECKS)/compare_bad
+	@openroad -python -exit tests/cases/compare_bad/make_pair.py $(CHECKS)/compare_bad > $(CHECKS)/compare_bad/pair.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/compare_bad/pair.log; exit 1; }
+	@if openroad -python -exit scripts/compare_builds.py --a $(CHECKS)/compare_bad/a --b $(CHECKS)/compare_bad/b \
+	    --out $(CHECKS)/compare_bad/out > $(CHECKS)/compare_bad/compare.log 2>&1; then \
+	  cat $(CHECKS)/compare_bad/compare.log; echo "test-compare-builds: the differing builds passed"; exit 1; \
+	fi
+	@for line in "3_3_placed.odb (DEF) +differs +1 DEF lines, 1 components" "dpd/1_synth.v +differs" \
+	    "dpd/6_final.spef +equal" "6_final.odb +missing +in neither build"; do \
+	  grep -qE "^$$(echo "$$line" | sed 's/[()]/\\&/g')" $(CHECKS)/compare_bad/compare.log \
+	    || { cat $(CHECKS)/compare_bad/compare.log; echo "test-compare-builds: no line '$$line'"; exit 1; }; \
+	done
+	@echo "test-compare-builds: the differing builds fail as expected"
+
 # POWER BREAKDOWN
 # Sign-off's power of the final database at SS and TT, split by unit and by cell
 # class, from the activity, parasitics, port loads, macro models and power figure
@@ -355,10 +386,11 @@ ci:
 	@signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/function
 	@$(MAKE) --no-print-directory ci-flow
 	@signoff run signoff/dpd.toml --early $(BUILD_DIR)/3_3_placed.odb --out $(SIGNOFF_CI)/early
-	@$(MAKE) --no-print-directory check-fourstate test-fourstate check-scan test-scan test-targets test-abutted test-row
+	@$(MAKE) --no-print-directory check-fourstate test-fourstate check-scan test-scan test-targets test-abutted test-row \
+	  test-compare-builds
 	@$(MAKE) --no-print-directory check-power-sources test-power-sources FINAL_ODB=$(BUILD_DIR)/3_3_placed.odb
 	@$(MAKE) --no-print-directory test-ram-writes check-ram-writes
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 # SIGN-OFF
 # The whole flow from a clean build folder to the GDS, sign-off, and our own
@@ -370,6 +402,7 @@ SIGNOFF_CHECKS ?= check-power-sources test-power-sources power-breakdown test-po
   check-ram-writes test-ram-writes
 signoff:
 	@test "$(BUILD_DIR)" = build/dpd || { echo "signoff: signoff/dpd.toml reads build/dpd, not $(BUILD_DIR)"; exit 1; }
+	@test "$(THREADS)" = $(SIGNOFF_THREADS) || { echo "signoff: the flow is pinned to $(SIGNOFF_THREADS) threads, not $(THREADS)"; exit 1; }
 	rm -rf $(BUILD_DIR)
 	$(MAKE) --no-print-directory gds timing-final
 	@status=0; \

@@ -21,13 +21,17 @@ restrict_cells {L SL}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # HOLD
-# Hold buffers are LVT; SLVT would only add buffers
+# Hold buffers are LVT; SLVT would only add buffers. Hold repair buffers the
+# first driver along a path whose loads miss hold, so without a setup margin of
+# its own it puts the buffers on logic that a tight setup path shares (route-12:
+# three on the chain decode from cfg_in_sop, 63 ps at SS).
 restrict_cells {L}
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # LEGALISATION
+# No optimize_mirroring here: it flipped a few of its 16,000 cells differently
+# from run to run, so that no two runs gave the same layout.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 connect_supplies
 
