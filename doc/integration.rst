@@ -159,3 +159,9 @@ The models carry no on-chip variation, which the chip applies. Each output has a
 clock-to-output arc, the earliest marked ``sdf_cond : "earliest"`` so that OpenSTA keeps both; other readers
 may treat that condition differently. One set of arcs serves both modes, and the setup and hold arcs of
 ``scan_en`` come from mode shift, since mode func holds it at 0.
+
+The clock-to-output tables are measured on the routed macro with each load on the pin. They hold the wire
+from each output's buffer to its pin, and the output pins state no capacitance of their own, so a table's
+load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-12 the
+buffer of ``cfg_out_data[14]`` stands 91 um from its east pin (15.8 fF), and the transition at the pin is
+about 135 ps at FF with 4 fF on it.

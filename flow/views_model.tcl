@@ -52,22 +52,31 @@ if {$mode ne "func"} {
   exit
 }
 
-# EARLIEST CLOCK TO OUTPUT
-# write_timing_model keeps only the latest clock-to-output. The earliest, measured
-# here without derates as the model is, is added beside it by scripts/views_liberty.py.
+# CLOCK TO OUTPUT AT EACH LOAD
+# Measure each output's latest and earliest arrival and slew on the routed macro at
+# every load of the table, without derates as the model is, for views_liberty.py to
+# write in. write_timing_model builds the table from the output's driver cell alone
+# and leaves out what the load adds across the wire to the pin, which is 91 um long on
+# cfg_out_data[14] (4.6 ps in its table for 4 fF, 13.4 ps on the macro at FF).
 unset_timing_derate
+set output_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 set table [open $views_dir/work/dpd_${corner}_outputs.txt w]
-foreach port [all_outputs] {
-  foreach rf {rise fall} {
-    set arrivals {}
-    foreach min_max {max min} {
-      set path [lindex [find_timing_paths -${rf}_to $port -path_delay $min_max] 0]
-      if {$path eq ""} {
-        error "no $min_max path to [get_full_name $port] ($rf)"
+foreach load $output_loads {
+  set_load $load [all_outputs]
+  # A port load set after the parasitics counts only once they are read again
+  read_spef $views_dir/dpd_$corner.spef
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      foreach min_max {max min} {
+        set path [lindex [find_timing_paths -${rf}_to $port -path_delay $min_max] 0]
+        if {$path eq ""} {
+          error "no $min_max path to [get_full_name $port] ($rf)"
+        }
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        puts $table [format "%s %s %s %.2f %.3f %.3f" [get_full_name $port] $rf $min_max $load $arrival \
+          [get_property $port slew_${min_max}_$rf]]
       }
-      lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
     }
-    puts $table [format "%s %s %.3f %.3f" [get_full_name $port] $rf {*}$arrivals]
   }
 }
 close $table

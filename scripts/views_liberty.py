@@ -6,6 +6,7 @@ CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 # Held at 0 in mode func, so its arcs come from the model of mode shift
 SHIFT_PORTS = ("scan_en",)
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\);)$')
+INDEX = re.compile(r'^(\s*index_1\(")([^"]*)("\);)$')
 
 
 def fail(message):
@@ -13,18 +14,32 @@ def fail(message):
     sys.exit(1)
 
 
-def read_spreads(path):
-    spreads = {}
+def read_outputs(path):
+    tables = {}
     with open(path) as table:
         for line in table:
             fields = line.split()
-            if len(fields) != 4:
+            if len(fields) != 6 or fields[1] not in ("rise", "fall") or fields[2] not in ("max", "min"):
                 fail(f"{path}: cannot read line {line.strip()!r}")
-            port, rf, latest, earliest = fields[0], fields[1], float(fields[2]), float(fields[3])
-            if earliest > latest + 0.001:
-                fail(f"{path}: {port} {rf} arrives earlier on the latest path ({latest} ps) than on the earliest")
-            spreads[(port, rf)] = max(0.0, latest - earliest)
-    return spreads
+            port, rf, min_max = fields[:3]
+            load, arrival, slew = (float(value) for value in fields[3:])
+            tables.setdefault((port, rf, min_max), []).append((load, arrival, slew))
+    if not tables:
+        fail(f"{path} holds no output")
+    loads = None
+    for key, rows in tables.items():
+        if loads is None:
+            loads = [row[0] for row in rows]
+        if [row[0] for row in rows] != loads or loads != sorted(set(loads)):
+            fail(f"{path}: {key[0]} {key[1]} {key[2]} is not measured at the loads {loads}")
+        other = (key[0], key[1], "max" if key[2] == "min" else "min")
+        if other not in tables:
+            fail(f"{path}: {key[0]} {key[1]} has no {other[2]} arrival")
+        if key[2] == "min":
+            for (_, earliest, _), (_, latest, _) in zip(rows, tables[other]):
+                if earliest > latest + 0.001:
+                    fail(f"{path}: {key[0]} {key[1]} arrives earlier on the latest path ({latest} ps) than on the earliest")
+    return tables
 
 
 def group_end(lines, start):
@@ -65,31 +80,39 @@ def shift_arcs(lines, port, path):
     return [line for arc in arcs for line in arc]
 
 
-# EARLIEST ARC
-# A copy of the latest clock-to-output arc with its delays moved earlier by the spread
-# measured on the routed macro. OpenSTA takes the later of two parallel arcs on a max
-# path and the earlier on a min path, but keeps only the last of two timing groups
-# with the same pins, type and conditions, so the copy carries an sdf_cond of its own.
-def earliest_arc(group, port, spreads):
-    copy = [group[0].replace("timing() {", "timing() { /* earliest clock-to-output */")]
-    edge = None
+# OUTPUT TABLES
+# write_timing_model's delay and slew tables of a clock-to-output arc give way to the
+# latest or earliest arrival and slew measured on the routed macro at each load. The
+# earliest copy of the arc carries an sdf_cond of its own, since OpenSTA keeps only the
+# last of two timing groups with the same pins, type and conditions; it takes the later
+# of two parallel arcs on a max path and the earlier on a min path.
+def measured_arc(group, port, tables, min_max):
+    arc = [group[0]]
+    if min_max == "min":
+        arc = [group[0].replace("timing() {", "timing() { /* earliest clock-to-output */")]
+    kind = None
     for line in group[1:]:
-        if line.strip() == "timing_type : rising_edge;":
-            copy.append(line)
-            copy.append(line.replace("timing_type : rising_edge;", 'sdf_cond : "earliest";'))
+        arc.append(line)
+        if min_max == "min" and line.strip() == "timing_type : rising_edge;":
+            arc.append(line.replace("timing_type : rising_edge;", 'sdf_cond : "earliest";'))
             continue
-        opened = re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(", line)
+        opened = re.match(r"\s*(cell|rise_transition|fall_transition)(_rise|_fall)?\(", line)
         if opened:
-            edge = opened.group(1)
+            kind = ("delay", opened.group(2)[1:]) if opened.group(1) == "cell" else ("slew", opened.group(1)[:4])
+            continue
+        index = INDEX.match(line)
         values = VALUES.match(line)
-        if values and edge in ("cell_rise", "cell_fall"):
-            rf = "rise" if edge == "cell_rise" else "fall"
-            if (port, rf) not in spreads:
-                fail(f"no earliest arrival measured at {port} ({rf})")
-            numbers = [float(v) - spreads[(port, rf)] for v in values.group(2).split(",")]
-            line = values.group(1) + ",".join(f"{v:.5f}" for v in numbers) + values.group(3)
-        copy.append(line)
-    return copy
+        if kind and (index or values):
+            rows = tables.get((port, kind[1], min_max))
+            if rows is None:
+                fail(f"no {min_max} arrival measured at {port} ({kind[1]})")
+            if index:
+                numbers = [row[0] for row in rows]
+                arc[-1] = index.group(1) + ", ".join(f"{v:.5f}" for v in numbers) + index.group(3)
+            else:
+                numbers = [row[1] if kind[0] == "delay" else row[2] for row in rows]
+                arc[-1] = values.group(1) + ",".join(f"{v:.5f}" for v in numbers) + values.group(3)
+    return arc
 
 
 def main():
@@ -97,13 +120,14 @@ def main():
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--model", required=True, help="write_timing_model output, mode func")
     parser.add_argument("--shift-model", required=True, help="write_timing_model output, mode shift")
-    parser.add_argument("--outputs", required=True, help="latest and earliest arrival at each output")
+    parser.add_argument("--outputs", required=True, help="latest and earliest arrival and slew at each output and load")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.model) as model:
         lines = model.read().split("\n")
-    spreads = read_spreads(args.outputs)
+    tables = read_outputs(args.outputs)
+    outputs = {port for port, _, _ in tables}
     with open(args.shift_model) as model:
         shift_lines = model.read().split("\n")
     shifted = {port: shift_arcs(shift_lines, port, args.shift_model) for port in SHIFT_PORTS}
@@ -144,9 +168,16 @@ def main():
             index = end + 1
             continue
 
+        if re.match(r'\s*bus\("[^"]+"\) \{$', line):
+            pin = None
         opened = re.match(r'\s*pin\("([^"]+)"\) \{$', line)
         if opened:
             pin = opened.group(1)
+
+        # The measured tables hold the macro's own wire and pin, so the pin adds no load of its own
+        capacitance = re.match(r"(\s*capacitance : )[0-9.]+;$", line)
+        if capacitance and pin in outputs:
+            line = capacitance.group(1) + "0.0000;"
         if opened and pin in shifted:
             end = group_end(lines, index)
             if any("timing()" in entry for entry in lines[index:end]):
@@ -157,16 +188,19 @@ def main():
         if re.match(r"\s*timing\(\) \{$", line) and pin is not None:
             end = group_end(lines, index)
             group = lines[index:end + 1]
-            result += group
-            if any("timing_type : rising_edge;" in entry for entry in group):
-                result += earliest_arc(group, pin, spreads)
+            if pin in outputs:
+                if not any(entry.strip() == "timing_type : rising_edge;" for entry in group):
+                    fail(f"{pin} has an arc other than clock-to-output in {args.model}, which has no measured table")
+                result += measured_arc(group, pin, tables, "max") + measured_arc(group, pin, tables, "min")
                 arcs_doubled.add(pin)
+            else:
+                result += group
             index = end + 1
             continue
         result.append(line)
         index += 1
 
-    missing = sorted({port for port, _ in spreads} - arcs_doubled)
+    missing = sorted(outputs - arcs_doubled)
     if missing:
         fail(f"outputs without a clock-to-output arc in {args.model}: {' '.join(missing)}")
     if shifted:
@@ -180,7 +214,9 @@ def main():
         " *",
         " * The arcs carry no on-chip variation, which the top applies. Each output has a latest",
         " * and an earliest clock-to-output arc, the earliest marked sdf_cond \"earliest\" so that",
-        " * OpenSTA keeps both. core_clk states the clock latency from the pin as",
+        " * OpenSTA keeps both. Their tables are measured on the routed macro with each load on",
+        " * the pin, so they hold the macro's own output wire, and the output pins state no",
+        " * capacitance of their own. core_clk states the clock latency from the pin as",
         " * min_clock_tree_path and max_clock_tree_path. One set of arcs serves both modes",
         " * (func, shift). scan_en, which mode func holds at 0, has the setup and hold arcs",
         " * of mode shift. The SRAMs have a typical Liberty only, so figures through them",
@@ -189,7 +225,7 @@ def main():
     ]
     with open(args.out, "w") as out:
         out.write("\n".join(header + result))
-    print(f"views_liberty: {args.out} with {len(arcs_doubled)} outputs given an earliest arc and "
+    print(f"views_liberty: {args.out} with {len(arcs_doubled)} outputs given measured latest and earliest arcs and "
           f"{' '.join(SHIFT_PORTS)} its arcs of mode shift")
 
 

@@ -94,9 +94,14 @@ Open:
   route-05's routed database and routed it again to 0 markers, and sign-off's timing, routing and frozen
   groups passed on the result. Routing every signal net again costs a whole detailed route (49 minutes on 8
   threads). In the release run it found nothing under its margins (`runs/eco_repair.rst`).
-- the models read the chain outputs' clock-to-output up to 9.0 ps early (the earliest arc of
-  `cfg_out_data[14]`, falling, at FF in route-12), within our 10 ps bound; the cause was not looked into. A
-  chip path through the model can carry an arc's error and the clock latency's error together.
+- the committed models, route-12's, read the chain outputs' clock-to-output up to 9.0 ps early (the earliest
+  arc of `cfg_out_data[14]`, falling, at FF), within our 10 ps bound. write_timing_model builds an output's
+  table from its buffer alone and leaves out the wire from the buffer to the pin, 91 um on
+  `cfg_out_data[14]`, and with 20 fF on the outputs those models were 44 ps early. The view scripts now
+  measure the tables on the routed macro at each load. Models built so from route-12 are within 0.2 ps of
+  it on every clock-to-output arc at 4 fF and within 0.5 ps at 0 and 20 fF, but they are not committed, so
+  the committed ones differ from what `make views` builds until the next release commits new ones. A chip
+  path through the model can carry an arc's error and the clock latency's error together.
 - the tree builder keeps two delay buffers (57 ps at SS) on the register trunk to balance the clock gate's
   branch; taking them out was not tried.
 - the LEF blocks M1 to M7 over the whole outline and was not tried in a top-level route. The Liberty models
