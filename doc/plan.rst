@@ -347,6 +347,11 @@ block alone to the abutted pair (flat)       none        -1.2 ps
 - Hold is repaired with 15 ps of margin after the tree and at global route. Extraction took 5.5 ps and the
   abutted pair another 1.2 ps, so about 8 ps should remain at FF in the pair. The specification's signoff
   figure has no margin of its own, and help from the ECO is not counted on.
+- Hold repair after the tree keeps the stage's 20 ps setup margin. It buffers the first driver along a path
+  whose loads miss hold, and without a setup margin of its own it put three buffers (63 ps at SS) on the
+  chain's header decode, which the path from ``cfg_in_sop`` to ``cfg_out_data[9]`` shares with the short
+  paths from ``cfg_in_data[9]``. Route-12 signed off at +2.0 ps on that path. With the margin, the buffers go
+  behind the decode and the path keeps about 20 ps at global route.
 - Scan enable is timed by the flow as well, so that its tree to the 6,522 scan flops and the clock gate gets
   hold repair. The flow reads the functional clock, so ``constraints/flow.sdc`` keeps the north budget of
   500 ps outside and gives paths from ``scan_en`` six cycles for setup and the launch edge for hold. Any
@@ -355,12 +360,29 @@ block alone to the abutted pair (flat)       none        -1.2 ps
   derates. The hold check is the one that shift makes (launch edge, 0 ps outside, 8 ps uncertainty), and
   in func sign-off holds ``scan_en`` at 0. Timed at 1 GHz without the exception, the buffered net missed setup
   by 205 ps after the tree, which the test mode does not need.
-- The ECO repairs on extracted parasitics, so it allows only for the pair: 2 ps of setup and 4 ps of hold.
-  It runs on every routed database and acts when a slack is under one of those margins or a slew,
-  capacitance or fanout limit is violated. After the repair it routes every signal net again from its
+- The ECO repairs on extracted parasitics. Its margins are the release aims (10 ps of setup at SS and 5 ps
+  of hold at FF, in sign-off's terms) plus the largest gaps that we have measured, listed below: 12 ps of
+  setup and 8 ps of hold. It runs on every routed database and acts when a slack is under one of those
+  margins or a slew, capacitance or fanout limit is violated. After the repair it routes every signal net again from its
   guides, since a reroute of the touched nets alone left markers on every database tried
   (``runs/eco_repair.rst``), and its database is extracted again before the final stage. Sign-off's frozen
   check holds the ECO to sizes and buffers, with the clock tree, pins and outline of the routed database.
+
+===============================================  ============  ============  ==============================
+gap (runs)                                       setup         hold          taken into the margin
+===============================================  ============  ============  ==============================
+flow's final slack to sign-off's                 -0.2 to +0.6  -0.1 to 0     0.2 ps and 0.1 ps
+(route-05, route-08, route-12)
+two runs of one commit, before the flow          0.9 ps        1.0 ps        0.9 ps and 1.0 ps
+repeated itself (route-10 to 12)
+block alone to the abutted pair (route-01)       none          1.2 ps        1.2 ps of hold
+ECO margin, rounded up                           12 ps         8 ps
+===============================================  ============  ============  ==============================
+
+- The flow runs on 8 threads, and ``make signoff`` refuses any other count, since two runs are compared
+  at that count only (``make compare-builds``).
+  ``optimize_mirroring`` stays after detailed placement, where it repeated, and is not run after the tree,
+  where it mirrored a few cells differently on every run.
 
 Sizing
 ------
