@@ -78,7 +78,11 @@ if {![llength $reasons]} {
   if {$electrical_before > 0} {
     repair_design
   }
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+  # Sizes only for setup. Buffering and buffer removal rebuild a net from its
+  # global route, which a routed database does not hold in full (RSZ-0074 on a
+  # 79-pin net in route-15).
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
   restrict_cells {L}
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
