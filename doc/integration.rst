@@ -21,19 +21,19 @@ Clock, strobe and reset
 - ``core_clk`` enters at the north centre, where it drives one buffer (``clkbuf_entry``) placed under the
   pin, so the pin carries 1.4 fF of its own. The chip balances the four instances' clock pins, so that
   each instance's own insertion delay is the only difference between them. The Liberty models state that
-  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-12``,
+  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-15``,
   measured from the clock edge through the constraints' port driver (``make check-models``):
 
   ======  ==========================  ==========================  ==========================
   corner  model, rise min / max       routed macro, rise          model - macro, both edges
   ======  ==========================  ==========================  ==========================
-  SS      258.7 / 312.6 ps            257.7 / 312.6 ps            +0.0 to +1.0 ps
-  TT      194.2 / 240.5 ps            193.6 / 240.5 ps            +0.0 to +0.6 ps
-  FF      158.5 / 202.1 ps            158.1 / 202.1 ps            +0.0 to +0.4 ps
+  SS      259.6 / 315.6 ps            258.6 / 316.5 ps            -0.9 to +1.0 ps
+  TT      194.6 / 244.4 ps            194.0 / 245.2 ps            -0.8 to +0.6 ps
+  FF      158.7 / 206.5 ps            158.3 / 207.3 ps            -0.8 to +0.4 ps
   ======  ==========================  ==========================  ==========================
 
   The maximum lands on an SRAM clock pin, whose Liberty is typical only, so it is an estimate at every
-  corner. The latest register or macro clock pin was reached after 312.6 ps at SS with 46.0 ps of skew
+  corner. The latest register or macro clock pin was reached after 316.5 ps at SS with 49.5 ps of skew
   (``scripts/check_targets.py``), against the specification's 350 ps and 80 ps.
 - ``blk_strobe`` must reach all four instances in the same cycle, since the latency and the set switching are
   counted from it. It is a one-cycle pulse every 32 cycles.
@@ -51,22 +51,23 @@ constrained with 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, which keeps e
 
 ``make check-abutted`` times a row of four copies of the routed netlist, ``inst_id`` strapped 0 to 3 from
 the west, each copy with its own SPEF and clock port and the row's own nets in a SPEF of their own, at SS
-for setup and at FF for hold, one corner a session. In run ``route-12``:
+for setup and at FF for hold, one corner a session. In run ``route-15``:
 
 =======================  ==================  ==================
 hop                      setup at SS         hold at FF
 =======================  ==================  ==================
-0 to 1, 1 to 2, 2 to 3   +349.1 ps           +121.0 ps
-inside the instances     +2.0 ps             +7.2 ps
+0 to 1, 1 to 2, 2 to 3   +362.8 ps           +110.1 ps
+inside the instances     +14.0 ps            +3.3 ps
 =======================  ==================  ==================
 
-The worst setup path of a hop runs from ``cfg_out_data[14]`` of one instance to ``cfg_out_data[9]`` of the
-next, and the worst hold path from ``cfg_out_data[6]`` to ``cfg_out_data[6]``. Inside the instances the worst
-setup path enters at ``cfg_in_sop`` of the westmost instance, and the worst hold path is a scan shift path
-(``u_train.acc_imag[21]`` to ``u_predistorter.g_tap[2].u_tap.gain_real[5]``). The row assumes balanced clock
-pins, so each instance's tree carries the full 5% derate and no common path is credited. ``make check-row``
-places four copies at the die pitch (120.096 um) and found every chain pin meeting its twin (18 a seam) and
-no shapes of different nets across a seam closer than 0.25 um.
+The worst setup path of a hop runs from ``cfg_out_sop`` of one instance to ``cfg_out_data[8]`` of the next,
+and the worst hold path from ``cfg_out_data[8]`` to ``cfg_out_data[8]``. Inside the instances the worst setup
+path lies in the training engine (``u_train.op_b_real[10]`` to ``u_train.ir_high[15]``), and the worst hold
+path is the write enable of tap 0's gain RAM (``u_predistorter.g_tap[0].u_tap.gain_write_enable`` to
+``wen_in`` of its macro). That hold slack rests on the SRAM's typical Liberty, so it is an estimate. The row
+assumes balanced clock pins, so each instance's tree carries the full 5% derate and no common path is
+credited. ``make check-row`` places four copies at the die pitch (120.096 um) and found every chain pin
+meeting its twin (18 a seam) and no shapes of different nets across a seam closer than 0.25 um.
 
 Power
 -----
@@ -89,7 +90,7 @@ connection         a via stack at every crossing with an M7 strap of the same ra
 Sign-off feeds the static IR check at those crossings and nowhere else (``scripts/power_sources.py`` writes
 them into the sign-off configuration from the block's M7 straps and ``flow/settings/chip.tcl``). The block's
 own drop budget is 2% per rail with each SRAM taken as 1.5 mW; the chip's grid adds its own drop on top of it.
-In run ``route-12``, fed at these crossings (168 for each rail) with the workload's 70.3 mW at TT, sign-off's
+In run ``route-15``, fed at these crossings (168 for each rail) with the workload's 70.4 mW at TT, sign-off's
 ir check read 1.19% (8.3 mV) on VDD at the framer RAM in the north-west corner and 0.72% (5.0 mV) on VSS at
 the output RAM in the north-east corner.
 
@@ -98,7 +99,7 @@ Scan
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge, shifted with ``scan_en`` high at up
 to 100 MHz. Every flop of the block is on a chain. The scan cells have an inverting output, so a chain
-inverts the shifted data when it holds an odd number of inverting stages. In run ``route-12``
+inverts the shifted data when it holds an odd number of inverting stages. In run ``route-15``
 (``scripts/scan_shift.py`` on the final netlist):
 
 =======  ======  ===============
@@ -112,21 +113,22 @@ The chain order follows placement and changes with every layout, so these figure
 
 ``scan_en`` is held low in functional operation and changes only in test. Sign-off times it in mode shift
 (100 MHz, 4 ns outside, 0 ps minimum), and the Liberty models carry its setup and hold against the rising
-edge of ``core_clk`` at the pin, taken from that mode. In run ``route-12``:
+edge of ``core_clk`` at the pin, taken from that mode. In run ``route-15``:
 
 ======  ===================  ===================
 corner  setup, rise / fall   hold, rise / fall
 ======  ===================  ===================
-SS      1,110 / 1,221 ps     135 / 142 ps
-TT      937 / 1,043 ps       114 / 120 ps
-FF      850 / 952 ps         101 / 107 ps
+SS      977 / 1,076 ps       168 / 178 ps
+TT      820 / 912 ps         134 / 141 ps
+FF      739 / 829 ps         115 / 122 ps
 ======  ===================  ===================
 
 The chip must change ``scan_en`` at least the setup time before a rising edge of ``core_clk`` at the pin
 and hold it for the hold time after that edge, and should switch it only while the shift clock runs at
 100 MHz or with the clock stopped. The setup is long because the block spreads ``scan_en`` to its 6,522
-scan flops and the clock gate through a chain of large buffers built for slew, which reaches its farthest
-flop 1.4 ns after the pin at SS. At 100 MHz that leaves 4.4 ns of slack.
+scan flops and the clock gate through a chain of large buffers built for slew. In route-15 that chain
+reaches the flop of the worst shift path 1.3 ns after the pin at SS, and at 100 MHz it leaves 4.5 ns of
+slack.
 
 Latency
 -------
@@ -162,6 +164,6 @@ may treat that condition differently. One set of arcs serves both modes, and the
 
 The clock-to-output tables are measured on the routed macro with each load on the pin. They hold the wire
 from each output's buffer to its pin, and the output pins state no capacitance of their own, so a table's
-load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-12 the
-buffer of ``cfg_out_data[14]`` stands 91 um from its east pin (15.8 fF), and the transition at the pin is
-about 135 ps at FF with 4 fF on it.
+load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-15 the
+buffer of ``cfg_out_data[14]`` stands 88 um from its east pin (21.9 fF), and the transition at the pin is
+about 131 ps at FF with 4 fF on it.
