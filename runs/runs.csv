@@ -24,3 +24,7 @@ route-10,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed and ECO (one cell 
 route-11,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (sign-off failed rebuilt on route-10's views),2.2,0.0,6.2,0,0,8195.9,59277,1.19,release_1_2.rst
 route-12,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed (release 1.2),2.2,0.0,7.2,0,0,8195.9,59277,1.19,release_1_2.rst
 route-13,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed from route-12 tree without optimize_mirroring (scratch; flow edit not committed),4.8,0.0,6.3,0,0,8189.3,59187,-,release_1_2.rst
+route-14,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed from route-12's tree with hold repair's setup margin and ECO margins 12/8 (scratch; flow of db7102c),15.4,0.0,8.3,0,0,8189.5,59190,-,release_1_3.rst
+route-15,RTL of 5727c17 (capture reset),3,ABC &nf map,routed and ECO (release 1.3 build; views and record of 96617ff),14.0,0.0,3.3,0,0,8242.8,59618,1.19,release_1_3.rst
+route-16,RTL of 5727c17 (capture reset),3,ABC &nf map,routed and ECO (repeat of route-15 side by side; every stage equal),14.0,0.0,3.3,0,0,8242.8,59618,-,release_1_3.rst
+route-17,RTL of 5727c17 (capture reset),3,ABC &nf map,routed (release 1.3: make signoff at 96617ff; SIGNOFF PASS),14.0,0.0,3.3,0,0,8242.8,59618,1.19,release_1_3.rst
