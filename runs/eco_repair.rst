@@ -73,8 +73,11 @@ pin that no change came near, as route-05's ECO had::
 We did not find its cause. The stage's retry (the net ``net4455`` loses its wires and the route runs again)
 gets past it, at the cost of a second pin access and first pass, about 20 minutes on 4 threads.
 
-Changes to the stage
---------------------
+A stage that routes only what changed
+-------------------------------------
+
+This stage ran as a scratch copy of ``flow/eco.tcl``. It is not in the flow of release 1.3, whose ECO still
+routes every signal net again, and it goes into the flow with the next layout.
 
 - The stage repairs any slack under its margins (2 ps setup, 4 ps hold, ``flow/settings/repair.tcl``), not
   only violations.
@@ -190,3 +193,146 @@ Not done
   the change. Keeping untouched wires would need the rule nets' paths written back with their taper, which
   the router does not do on reload.
 - The cause of DRT-1231 on reload is not known; routing every net again did not meet it.
+
+Routed ECO on route-12's database (runs eco-05 to eco-09)
+=========================================================
+
+The stage above routes every signal net again because an incremental route had stopped with DRT-1231 on a
+reloaded routed database. These runs find the cause on route-12's database and make the stage route only
+what it changed. All ran on 4 threads with OpenROAD 26Q2, from copies of route-12's ``5_2_route.odb`` and
+``5_2_route.spef``. Route-12's own ECO changed nothing (setup 2.2 ps, hold 7.2 ps, both within the 2 ps and
+4 ps margins), so eco-05, eco-06 and eco-09 ran scratch copies of the stage with the margins raised to 10 ps
+for setup and 14 ps for hold. The repair then swapped one cell to SLVT (``place4129``) and added 65 hold
+buffers, and 132 nets lost their wires.
+
+=======  =======================================================================  ===========================
+run      what it did                                                              result
+=======  =======================================================================  ===========================
+eco-05   stage of commit 5dfec80, routing only the 132 touched nets               0 markers, no DRT-1231
+eco-06   stage of commit 5dfec80 as it stands, every signal net routed again      0 markers, route 61.2 min
+eco-07   route-12 reloaded with no change, one router pass on the offset -5 grid  stopped, DRT-1231
+eco-08   as eco-07, with the wires of six nets removed first                      whole pass, no DRT-1231
+eco-09   the new stage below (scratch copy of the stage)                          0 markers, route 29.3 min
+=======  =======================================================================  ===========================
+
+Cause of DRT-1231
+-----------------
+
+When the router starts on a routed database, each worker reads the wires in its box and looks for the pins
+they reach: a via whose bottom lies on a pin, or a wire end cut square on a pin. For each such pin it keeps
+the pin's access points that lie inside its box, and with none it stops with DRT-1231. A pin is safe as long
+as its wires meet it at one of its access points.
+
+The access points were not stale. ``pin_access`` run on the reloaded database gave the same 12,162 access
+points that the first route had stored in it, and no cell of the database had moved. 205,734 pins are
+reached by a wire, 187,275 of them by a via on M1 and the others by a via or a wire end on M2, and all but
+six meet it at an access point. Each of the six is the D, SI or SE pin of an ``SDFH`` scan flop, which the
+cell library draws with an M2 strap, and each is met by an M2 wire cut square on that strap, 3 nm short of
+an access point:
+
+=========  =================  =================  ==============================================================
+net        wire end (um)      access point (um)  pin
+=========  =================  =================  ==============================================================
+_003099_   45.030, 103.563    45.027, 103.563    ``equalized_imag[6]_reg/SI``
+_004966_   80.940, 10.683     80.937, 10.683     ``u_train.product_real[15]_reg/SI``
+_009216_   96.900, 29.583     96.903, 29.583     ``u_train.acc_imag[27]_reg/D``
+net4167    37.050, 71.235     37.053, 71.235     ``u_forward.g_stage[4].u_stage.g_exchange.buffer_imag[2][2]_reg/SE``
+net4264    92.910, 162.495    92.907, 162.495    ``u_inverse.g_stage[3].u_stage.g_exchange.buffer_imag[0][13]_reg/SE``
+net4232    104.880, 37.215    104.877, 37.215    ``u_predistorter.g_tap[2].u_tap.i_real_upper[15]_reg/SE``
+=========  =================  =================  ==============================================================
+
+Every one of these ends lies exactly on an edge of the router's boxes on the grid of its third pass: 7
+gcells of 0.570 um, offset by -5 gcells, so that the edges fall at multiples of 3.990 um less 2.850 um. For
+the first five pins the access point lies 3 nm beyond the edge, and so does every other access point of the
+pin, so a worker whose box begins at that edge finds the wire end on the pin and none of its access points.
+The sixth pin has another access point inside that box.
+
+Eco-07 shows it on the unchanged database. It reloaded ``5_2_route.odb``, prepared the router with
+``detailed_route -single_step_dr`` and ran one incremental pass on the offset -5 grid
+(``drt::detailed_route_step_drt 7 -5 3 8 0 8 0.95 3 1``). A first pass on offset -5 stops the router on
+an assertion, so an empty pass in marker mode on offset 0 went first. 43 seconds in, the pass stopped on the
+first pin of the table::
+
+  [ERROR DRT-1231] Pin equalized_imag\[6\]_reg/SI does not have access point
+
+Eco-07 made no change, ran no global route and let the router run its own pin access, so new or moved
+cells, new guides and a missing ``pin_access`` play no part in it.
+
+Eco-08 removed the six nets' wires first and ran the same pass. It went through every worker of the block
+in 10.9 minutes without DRT-1231.
+
+An ECO meets this only on a pass whose grid has such an edge. Its first two passes run over the whole block
+on the grids of offset 0 and -2, and route-12's database has no stray end on their edges (eco-05 went
+through both). The later passes work only around markers, on offset -5 and others, so a stray end stops the
+route only when a marker falls near it. That is why the stops came on nets that the ECO had not touched,
+near its changes and some minutes into the route. On route-05's database the route stopped in the first
+pass of a reload with no change (eco-01), so there the stray end must have lain on an edge of offset 0; that
+database is gone, and we could not look at it.
+
+A stage that routes only what changed
+-------------------------------------
+
+This stage ran as a scratch copy of ``flow/eco.tcl``. It is not in the flow of release 1.3, whose ECO still
+routes every signal net again, and it goes into the flow with the next layout.
+
+- Only the nets whose pins changed or moved lose their wires and are routed again. Every other wire stays.
+- Before its detailed route the stage reads every remaining wire, and every net that meets a pin away from
+  all of the pin's access points (a square wire end or a via bottom, compared with the access points that
+  the first route stored in the database) loses its wires as well. On route-12 it finds the six nets above,
+  in 29 seconds.
+- ``5_3_eco_report.txt`` gives those nets as ``nets_off_access``, and ``nets_rerouted`` counts them with
+  the touched nets.
+
+Figures
+-------
+
+The route times below are the router's own, from the start of its pin access to its last pass. Other jobs
+shared the machine during every run, so they compare only roughly.
+
+===============================  ============  ==============  ==================  ==============
+figure                           route-12      eco-05          eco-06              eco-09
+===============================  ============  ==============  ==================  ==============
+setup WNS at SS                  +2.2 ps       +11.7 ps        +12.7 ps            +11.7 ps
+hold WNS at FF                   +7.2 ps       +13.9 ps        +13.2 ps            +13.9 ps
+cells added, resized                           65, 1           65, 1               65, 1
+nets that lost their wires                     132             59,181 (all)        138
+markers after the first passes                 153, 47, 40     16,580, 2,742,      252, 53, 41
+                                                               2,154
+router markers at the end                      0 after 4       0 after 10          0 after 4
+detailed route                                 27.6 min        61.2 min            29.3 min
+whole stage                                    29.1 min        62.8 min            31.1 min
+peak memory                                    21.7 GB         21.7 GB             22.4 GB
+===============================  ============  ==============  ==================  ==============
+
+The slack figures after the ECO come from ``extract_route.tcl`` on its database. Routing only what changed
+halved the detailed route and kept slack within 1 ps of the full reroute. Eco-06 routed every net from its
+guides and needed ten passes to clear 16,580 markers, where eco-09 cleared 252 in four. Eco-06's first
+attempt, with other jobs on
+the machine, was stopped by the kernel for memory in its fourth pass, 56 minutes in. The figures are from
+its second attempt, which had the machine almost to itself, while eco-09 shared it with an 8-thread route,
+so the gain is if anything larger than the table shows.
+
+Eco-05 counted 153 markers after its first pass, 47 after the second and 40 after the third, among them
+10 ``Metal Spacing`` on M1 in each, and none after the fourth; eco-09 went the same way. The first three
+passes leave every untouched wire in place, and the fourth may move them. In both runs the router changed
+the wires of all nine clock root nets that carry a non-default rule, though the ECO had touched none of
+them, which fits the rail markers of route-05's ECO above; we did not look at which nets the 10 markers were
+on. Sign-off found no violation on eco-09's wires.
+
+Sign-off passed on eco-09's database after the final stage and the GDS
+(``signoff run signoff/dpd.toml --only routing,frozen,slack``, SIGNOFF PARTIAL, 3 passed): routing 6 of 6
+with no violation, open or short, frozen 6 of 6 with 0 changes to logic, ports, clock tree, pins, pin order
+and outline, and slack 36 of 36 (setup +11.4 ps at SS and hold +13.9 ps at FF, both in func). Sign-off
+counted 65 cells added, 1 resized and 155 nets rerouted.
+
+Not checked
+-----------
+
+- One change on one database. Another database can hold stray ends on other grids; the stage finds them
+  wherever they lie, but only route-12's six were seen.
+- Route-05's DRT-1231 is explained by the same cause only by reasoning; its database is gone.
+- The check trusts the access points stored by the first route. On route-12 a fresh ``pin_access`` gave the
+  same ones; a database routed with another version of the router was not tried.
+- Sign-off ran only its routing, frozen and slack checks on eco-09's database. DRC, LVS, antennas and the
+  other checks did not run on it.
+- The stage ran on 4 threads only, not on the Makefile's 8.

@@ -218,7 +218,7 @@ database stopped on the first of the six pins (eco-07); with those six nets' wir
 same pass ran without the error (eco-08, stopped to free memory). A scratch stage that routes only the
 changed nets and also strips the wires of every net that meets a pin away from its access points routed
 route-12's database with 65 added hold buffers to 0 markers, its detailed route taking 29.3 minutes on 4
-threads (eco-09). That stage is not in the flow of this release, and its runs are not yet in
+threads (eco-09). That stage is not in the flow of this release; its runs are recorded in
 ``runs/eco_repair.rst``.
 
 Route-17

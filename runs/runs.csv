@@ -28,3 +28,8 @@ route-14,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed from route-12's tr
 route-15,RTL of 5727c17 (capture reset),3,ABC &nf map,routed and ECO (release 1.3 build; views and record of 96617ff),14.0,0.0,3.3,0,0,8242.8,59618,1.19,release_1_3.rst
 route-16,RTL of 5727c17 (capture reset),3,ABC &nf map,routed and ECO (repeat of route-15 side by side; every stage equal),14.0,0.0,3.3,0,0,8242.8,59618,-,release_1_3.rst
 route-17,RTL of 5727c17 (capture reset),3,ABC &nf map,routed (release 1.3: make signoff at 96617ff; SIGNOFF PASS),14.0,0.0,3.3,0,0,8242.8,59618,1.19,release_1_3.rst
+eco-05,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,routed ECO on route-12 with margins raised to 10/14 ps routing only the touched nets (scratch),11.7,0.0,13.9,0,0,8200.6,59342,-,eco_repair.rst
+eco-06,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,as eco-05 with every signal net routed again (stage of 5dfec80),12.7,0.0,13.2,0,0,8200.6,59342,-,eco_repair.rst
+eco-07,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,reload of route-12 with no change and one router pass on offset -5 (stopped on DRT-1231),2.2,0.0,7.2,-,-,8195.9,59277,-,eco_repair.rst
+eco-08,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,as eco-07 with the six stray nets' wires removed (pass completed),2.2,0.0,7.2,-,-,8195.9,59277,-,eco_repair.rst
+eco-09,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,new ECO stage on route-12 with margins raised to 10/14 ps (touched and stray nets routed again),11.7,0.0,13.9,0,0,8200.6,59342,-,eco_repair.rst
