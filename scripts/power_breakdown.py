@@ -28,6 +28,11 @@ HOLD_NAME = re.compile(r"hold\d+$")
 PORT_NAME = re.compile(r"(input|output)\d+$|scan_(in|out)_\d+_buffer$")
 REPAIR_NAME = re.compile(r"(place|load_slew|wire|rebuffer|clone)\d+$")
 SYNTHESIS_NAME = re.compile(r"_\d+_$")
+REGISTER_NAME = re.compile(r"(\[\d+\])*_reg$")
+
+# Macro clock pins and the enable that qualifies each
+CLOCK_PINS = ("CLK", "clk", "rclk", "wclk")
+PORT_ENABLES = {"rclk": ("ren_in",), "wclk": ("wen_in",), "clk": ("ce_in", "we_in")}
 
 UNIT_LABELS = {
     "u_timebase": "timebase (u_timebase)",
@@ -45,6 +50,7 @@ UNIT_LABELS = {
 }
 CLASSES = ("clock tree", "clock gate", "registers", "combinational logic", "hold buffers", "scan_en buffers",
            "port buffers", "repair buffers", "tie cells", "other")
+GROUPS_SHOWN = 40
 FLOW_CLASSES = ("hold buffers", "port buffers", "scan_en buffers", "repair buffers")
 
 
@@ -104,11 +110,15 @@ def clock_network(block):
     port = block.findBTerm("core_clk")
     if port is None or port.getNet() is None:
         fail("the database has no core_clk port net")
-    cells, gates, pending = set(), set(), [port.getNet()]
+    cells, gates, nets, pending = set(), set(), set(), [port.getNet()]
     while pending:
-        for iterm in loads(pending.pop()):
+        net = pending.pop()
+        nets.add(net.getId())
+        for iterm in loads(net):
             inst = iterm.getInst()
             if CLOCK_GATE.match(inst.getMaster().getName()):
+                if iterm.getMTerm().getName() != "CLK":
+                    continue
                 gates.add(inst.getName())
             elif is_repeater(inst):
                 cells.add(inst.getName())
@@ -116,7 +126,47 @@ def clock_network(block):
                 continue
             if output_net(inst):
                 pending.append(output_net(inst))
-    return port.getNet(), cells, gates
+    return port.getNet(), cells, gates, nets
+
+
+def clock_iterms(inst):
+    master = inst.getMaster()
+    if not (master.isBlock() or REGISTER.match(master.getName()) or CLOCK_GATE.match(master.getName())):
+        return []
+    return [iterm for iterm in inst.getITerms() if iterm.getMTerm().getName() in CLOCK_PINS]
+
+
+# Every register, clock gate and macro clock pin must hang on the clock network,
+# or its power would be counted in the wrong class
+def check_clock_reach(block, clock_nets):
+    stray = []
+    for inst in block.getInsts():
+        for iterm in clock_iterms(inst):
+            if iterm.getNet() is None or iterm.getNet().getId() not in clock_nets:
+                stray.append(f"{plain(inst.getName())}/{iterm.getMTerm().getName()}")
+    if stray:
+        fail(f"clock pins not reached from core_clk through buffers, inverters and clock gates: {len(stray)}, "
+             f"first {', '.join(stray[:5])}")
+
+
+# Registers, macros and gates behind each clock gate, up to the next gate
+def gated_sinks(block, gates):
+    sinks = {}
+    for name in gates:
+        found, pending = [], [output_net(block.findInst(name))]
+        while pending:
+            net = pending.pop()
+            if net is None:
+                continue
+            for iterm in loads(net):
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if CLOCK_GATE.match(inst.getMaster().getName()) or (pin in CLOCK_PINS and clock_iterms(inst)):
+                    found.append((inst, pin))
+                elif is_repeater(inst):
+                    pending.append(output_net(inst))
+        sinks[name] = found
+    return sinks
 
 
 # Buffers between each port and its first other cell, through hold and repair
@@ -274,19 +324,19 @@ def clock_part(inst, entry, trunk, behind_gate):
         return "dummy loads (no output load)"
     if any(load.getInst().getMaster().isBlock() for load in loads(net)):
         return "macro leaf buffers"
-    return "engine tree, behind the clock gate" if name in behind_gate else "register tree"
+    return f"tree behind {plain(behind_gate[name])}" if name in behind_gate else "register tree"
 
 
 def behind_clock_gate(gates, block):
-    found, pending = set(), []
+    found = {}
     for name in gates:
-        pending.append(output_net(block.findInst(name)))
-    while pending:
-        for iterm in loads(pending.pop()):
-            inst = iterm.getInst()
-            if is_repeater(inst):
-                found.add(inst.getName())
-                pending.append(output_net(inst))
+        pending = [output_net(block.findInst(name))]
+        while pending:
+            for iterm in loads(pending.pop()):
+                inst = iterm.getInst()
+                if is_repeater(inst):
+                    found[inst.getName()] = name
+                    pending.append(output_net(inst))
     return found
 
 
@@ -387,6 +437,27 @@ def read_power(out_dir):
     return power
 
 
+# Lines of the activity file that the timer has already accepted
+def read_activity(path):
+    activity = {}
+    setter = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    with open(path) as file:
+        for line in file:
+            found = setter.match(line.rstrip("\n"))
+            if found:
+                activity[re.sub(r"\\(.)", r"\1", found.group(1))] = (float(found.group(2)), float(found.group(3)))
+    return activity
+
+
+def read_clock_pins(out_dir):
+    with open(os.path.join(out_dir, "clock_pins_TT.tsv")) as file:
+        return {row["pin"]: float(row["power_w"]) for row in csv.DictReader(file, delimiter="\t")}
+
+
+def group_name(name):
+    return REGISTER_NAME.sub("", name)
+
+
 def signoff_figure(path):
     if path.endswith(".json"):
         with open(path) as file:
@@ -458,7 +529,8 @@ def main():
     units = block.getDbUnitsPerMicron()
 
     # CLASSES
-    clock_net, clock_cells, gates = clock_network(block)
+    clock_net, clock_cells, gates, clock_nets = clock_network(block)
+    check_clock_reach(block, clock_nets)
     on_port_chains = port_chains(block, clock_cells)
     ports = {name for name in on_port_chains if PORT_NAME.match(name)}
     scan_enable = scan_enable_tree(block, ports)
@@ -485,7 +557,7 @@ def main():
             physical_area += area
             physical_power += sum(sum(values[corner]) for corner in CORNERS)
             continue
-        row = {"name": plain(inst.getName()), "master": master.getName(), "area": area, "power": values}
+        row = {"name": plain(inst.getName()), "master": master.getName(), "area": area, "power": values, "inst": inst}
         if master.isBlock():
             macros.append(row)
             continue
@@ -528,6 +600,40 @@ def main():
         fail(f"TT total {total_mw['TT']:.4f} mW (logic {1e3 * whole.total('TT'):.4f}, macros "
              f"{1e3 * macro_sum.total('TT'):.4f}, macro adders {adder_mw:.4f}) differs from sign-off's "
              f"{recorded_mw:.4f} mW in {arguments.signoff_figures} by more than {SIGNOFF_TOLERANCE_MW} mW")
+
+    # CLOCK PINS, ENABLES AND REGISTER GROUPS
+    activity = read_activity(arguments.activity)
+    clock_pin_power = read_clock_pins(arguments.out)
+    entry_density = activity.get(f"{plain(entry.getName())}.A", (0.0, 0.0))[0]
+    cycles_per_second = entry_density / 2.0
+
+    def per_cycle(density):
+        return density / cycles_per_second if cycles_per_second else float("nan")
+
+    sinks = gated_sinks(block, gates)
+    gate_of = {f"{plain(inst.getName())}.{pin}": plain(name) for name, found in sinks.items() for inst, pin in found}
+
+    groups = {}
+    for row in rows:
+        if row["class"] != "registers":
+            continue
+        inst = row["inst"]
+        output = next(iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isOutputSignal())
+        change = per_cycle(activity.get(f"{row['name']}.{output}", (0.0, 0.0))[0])
+        key = group_name(row["name"])
+        register_group = groups.setdefault(key, {"flops": 0, "clock": 0.0, "total": 0.0, "changes": [],
+                                                 "gates": set(), "unit": row["unit"]})
+        register_group["flops"] += 1
+        register_group["clock"] += clock_pin_power.get(f"{row['name']}.CLK", 0.0)
+        register_group["total"] += sum(row["power"]["TT"])
+        register_group["changes"].append(change)
+        register_group["gates"].add(gate_of.get(f"{row['name']}.CLK", ""))
+    # A bit changes at half the loads when each load brings new data at even odds, so
+    # twice the busiest bit's change share estimates the load duty
+    for register_group in groups.values():
+        register_group["highest"] = max(register_group["changes"])
+        register_group["mean"] = sum(register_group["changes"]) / len(register_group["changes"])
+        register_group["idle"] = register_group["clock"] * (1.0 - min(1.0, 2.0 * register_group["highest"]))
 
     # CLOCK TRUNK
     try:
@@ -631,6 +737,84 @@ def main():
     report.append(table(["instance", "macro", "TT internal mW", "TT switching mW", "TT leakage mW", "SS total mW",
                          "TT total mW", "sign-off adder mW"], macro_rows))
 
+    ram_rows = []
+    ram_total = 0.0
+    for row in sorted(macros, key=lambda row: row["name"]):
+        inst = row["inst"]
+        pins = sorted((iterm.getMTerm().getName() for iterm in clock_iterms(inst)), key=CLOCK_PINS.index)
+        for pin in pins:
+            watts = clock_pin_power.get(f"{row['name']}.{pin}", 0.0)
+            ram_total += watts
+            density = activity.get(f"{row['name']}.{pin}", (0.0, 0.0))[0]
+            enables = [name for name in PORT_ENABLES.get(pin, ()) if f"{row['name']}.{name}" in activity]
+            duties = [activity[f"{row['name']}.{name}"][1] for name in enables]
+            ram_rows.append([row["name"], pin, f"{per_cycle(density) / 2:.3f}", milliwatts(watts),
+                             ", ".join(enables) or "-", ", ".join(f"{duty:.3f}" for duty in duties) or "-",
+                             milliwatts(watts * duties[0]) if duties else "-",
+                             gate_of.get(f"{row['name']}.{pin}", "-")])
+    ram_rows.append(["total", "", "", milliwatts(ram_total), "", "", "", ""])
+    report.append("\nMacro clock pins as the macro Liberty charges them at TT, and the duty of each port's enable\n")
+    report.append(table(["instance", "pin", "clocked share", "TT mW", "enable", "enable duty", "TT mW at enable duty",
+                         "clock gate"], ram_rows))
+
+    gate_rows = []
+    for name in sorted(gates, key=plain):
+        inst = block.findInst(name)
+        label = plain(name)
+        found = sinks[name]
+        behind = sum(clock_pin_power.get(f"{plain(sink.getName())}.{pin}", 0.0) for sink, pin in found)
+        registers = sum(1 for sink, _ in found if REGISTER.match(sink.getMaster().getName()))
+        macro_pins = sum(1 for sink, _ in found if sink.getMaster().isBlock())
+        nested = sum(1 for sink, _ in found if CLOCK_GATE.match(sink.getMaster().getName()))
+        tree = sum(1 for cell, gate in behind_gate.items() if gate == name)
+        enable = activity.get(f"{label}.ENA", (0.0, 0.0))[1]
+        test = activity.get(f"{label}.SE", (0.0, 0.0))[1]
+        clocked = per_cycle(activity.get(f"{label}.GCLK", (0.0, 0.0))[0]) / 2
+        gate_rows.append([label, inst.getMaster().getName(), f"{enable:.3f}", f"{test:.3f}", f"{clocked:.3f}",
+                          registers, macro_pins, nested, tree, milliwatts(sum(power[label]["TT"])), milliwatts(behind)])
+    report.append("\nClock gates, the duty of their enables and what they clock\n")
+    report.append(table(["gate", "cell", "ENA duty", "SE duty", "clocked share", "registers", "macro pins", "gates",
+                         "tree cells", "gate TT mW", "clock pins TT mW"], gate_rows))
+
+    unit_rows = []
+    for key, label in labels:
+        members = [register_group for register_group in groups.values() if register_group["unit"] == key]
+        if not members:
+            continue
+        unit_rows.append([label, sum(register_group["flops"] for register_group in members),
+                          milliwatts(sum(register_group["clock"] for register_group in members)),
+                          milliwatts(sum(register_group["total"] for register_group in members)),
+                          milliwatts(sum(register_group["idle"] for register_group in members))])
+    unit_rows.append(["total", sum(register_group["flops"] for register_group in groups.values()),
+                      milliwatts(sum(register_group["clock"] for register_group in groups.values())),
+                      milliwatts(sum(register_group["total"] for register_group in groups.values())),
+                      milliwatts(sum(register_group["idle"] for register_group in groups.values()))])
+    report.append("\nRegisters by unit, clock-pin power and the part of it estimated idle\n")
+    report.append(table(["unit", "flops", "clock pins TT mW", "registers TT mW", "idle estimate TT mW"], unit_rows))
+
+    ranked = sorted(groups.items(), key=lambda item: -item[1]["idle"])
+    group_rows = []
+    for name, register_group in ranked[:GROUPS_SHOWN]:
+        gated = sorted(gate for gate in register_group["gates"] if gate)
+        group_rows.append([name, register_group["flops"], milliwatts(register_group["clock"]),
+                           milliwatts(register_group["total"]), f"{register_group['highest']:.3f}",
+                           f"{register_group['mean']:.3f}", milliwatts(register_group["idle"]),
+                           ", ".join(gated) or "-",
+                           ", ".join(f"{activity.get(gate + '.ENA', (0.0, 0.0))[1]:.3f}" for gate in gated) or "-"])
+    report.append(f"\nRegister groups by the clock-pin power estimated idle, the first {GROUPS_SHOWN} "
+                  f"of {len(groups)}\n")
+    report.append(table(["group", "flops", "clock pins TT mW", "TT mW", "highest bit change", "mean bit change",
+                         "idle estimate TT mW", "clock gate", "ENA duty"], group_rows))
+    with open(os.path.join(arguments.out, "register_groups.tsv"), "w") as file:
+        file.write("group\tunit\tflops\tclock_pins_mw\ttotal_mw\thighest_change\tmean_change\t"
+                   "idle_estimate_mw\tclock_gate\n")
+        for name, register_group in ranked:
+            gated = ",".join(sorted(gate for gate in register_group["gates"] if gate)) or "-"
+            file.write("\t".join([name, register_group["unit"], str(register_group["flops"]),
+                                  f"{1e3 * register_group['clock']:.6f}", f"{1e3 * register_group['total']:.6f}",
+                                  f"{register_group['highest']:.4f}", f"{register_group['mean']:.4f}",
+                                  f"{1e3 * register_group['idle']:.6f}", gated]) + "\n")
+
     total_rows = []
     for corner in CORNERS:
         internal, switching, leakage = (1e3 * (whole.power[corner][k] + macro_sum.power[corner][k]) for k in range(3))
@@ -647,6 +831,13 @@ def main():
                   + f", {physical_area:.1f} um2")
     empty = [name for name in CLASSES if name not in by_class]
     report.append(f"INFO empty classes: {', '.join(empty) if empty else 'none'}")
+    scan_holds = sum(1 for row in holds if row["category"] == "scan shift")
+    report.append(f"INFO hold buffers on scan shift paths: {scan_holds} of {len(holds)}")
+    split = collections.Counter(row["class"] for row in rows if f"{row['name']}.CLK" in clock_pin_power)
+    split["macro pins"] = sum(1 for row in macros for pin in CLOCK_PINS if f"{row['name']}.{pin}" in clock_pin_power)
+    report.append("INFO clock pins split at TT: " + ", ".join(f"{count} {name}" for name, count in split.most_common())
+                  + f", {1e3 * sum(clock_pin_power.values()):.3f} mW")
+    report.append(f"INFO activity per cycle from {plain(entry.getName())}/A at {entry_density:.4g} edges per second")
     misplaced = sorted(row["name"] for row in rows if PORT_NAME.match(row["name"]) and row["class"] != "port buffers")
     chain_classes = collections.Counter(row["class"] for row in rows if row["name"] in on_port_chains)
     report.append(f"INFO buffers between the ports and their first other cell: "

@@ -122,3 +122,47 @@ foreach corner {SS TT} {
   }
   close $table
 }
+
+# CLOCK PIN POWER
+# A clock pin's own internal power is its density times the energy per edge, and
+# every arc out of these cells has the clock as its only related pin, so no other
+# term moves with that density. Halving the density of a set of clock pins and
+# doubling the fall in each cell's power therefore gives those pins' power. The
+# rclk and wclk of a register file are halved in separate passes.
+set scene [sta::find_scene TT]
+set passes [dict create CLK first clk first rclk first wclk second]
+set clock_pins [dict create first {} second {}]
+foreach inst [sta::network_leaf_instances] {
+  if {[$inst liberty_cell] eq "NULL"} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set port [get_property $pin lib_pin_name]
+    if {[dict exists $passes $port] && [$pin net] ne "NULL"} {
+      dict lappend clock_pins [dict get $passes $port] $inst $pin
+    }
+  }
+}
+
+set table [open $out_dir/clock_pins_TT.tsv w]
+puts $table "pin\tdensity\tduty\tpower_w"
+dict for {pass members} $clock_pins {
+  set before [dict create]
+  foreach {inst pin} $members {
+    dict set before $pin [lindex [sta::instance_power $inst $scene] 0]
+  }
+  foreach {inst pin} $members {
+    lassign [dict get $activity [string map {\\ {} / .} [get_full_name $pin]]] density duty
+    sta::set_power_pin_activity $pin [expr {$density / 2.0}] $duty
+  }
+  foreach {inst pin} $members {
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    lassign [dict get $activity $name] density duty
+    set halved [lindex [sta::instance_power $inst $scene] 0]
+    puts $table [join [list $name $density $duty [expr {2.0 * ([dict get $before $pin] - $halved)}]] \t]
+  }
+  foreach {inst pin} $members {
+    sta::set_power_pin_activity $pin {*}[dict get $activity [string map {\\ {} / .} [get_full_name $pin]]]
+  }
+}
+close $table
