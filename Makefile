@@ -317,7 +317,10 @@ test-compare-builds:
 POWER_INPUTS ?= $(SIGNOFF_OUT)
 POWER_OUT ?= build/power_breakdown
 POWER_THREADS ?= 4
-POWER_ARGS = --odb $(FINAL_ODB) --spef-ss $(POWER_INPUTS)/parasitics/SS.spef --spef-tt $(POWER_INPUTS)/parasitics/TT.spef \
+# A run of sign-off's power check alone extracts once, into TT.spef. The kit has one
+# set of extraction rules, so that file serves SS as well.
+POWER_SPEF_SS = $(or $(wildcard $(POWER_INPUTS)/parasitics/SS.spef),$(POWER_INPUTS)/parasitics/TT.spef)
+POWER_ARGS = --odb $(FINAL_ODB) --spef-ss $(POWER_SPEF_SS) --spef-tt $(POWER_INPUTS)/parasitics/TT.spef \
   --activity $(POWER_INPUTS)/activity/activity.tcl --ports $(POWER_INPUTS)/power/ports.sdc \
   --signoff-figures $(POWER_INPUTS)/report.json \
   --macro-liberty $(or $(sort $(wildcard $(POWER_INPUTS)/power/macro*.lib)),$(POWER_INPUTS)/power/macro0.lib)
@@ -330,15 +333,18 @@ power-breakdown:
 	@cat $(POWER_OUT)/report.rst
 	@grep "^PASS power_breakdown" $(POWER_OUT)/power_breakdown.log
 
-# The breakdown must fail on a missing database, SPEF, Liberty or activity file and
-# on an activity line that it cannot parse
+# The breakdown must fail on a missing database, SPEF, Liberty or activity file, on
+# an activity line that it cannot parse, and on a register clock pin off the clock
+# network, which takes one whole pass over the database
 test-power-breakdown:
 	@mkdir -p $(POWER_OUT)/test
 	@printf '%s\n' 'set "::so::activity(core_clk)" {2e+09 0.5}' 'set "::so::activity(rst_n)" {291206}' \
 	  > $(POWER_OUT)/test/activity_bad.tcl
+	@openroad -python -exit tests/cases/power_breakdown_bad/unclock.py $(FINAL_ODB) $(POWER_OUT)/test/unclocked.odb \
+	  > $(POWER_OUT)/test/unclock.log 2>&1 || { tail -n 20 $(POWER_OUT)/test/unclock.log; exit 1; }
 	@for case in "odb:missing.odb does not exist" "spef-ss:missing.spef does not exist" \
 	    "macro-liberty:missing.lib does not exist" "activity:missing.tcl does not exist" \
-	    "activity_bad:line 2 cannot be parsed"; do \
+	    "activity_bad:line 2 cannot be parsed" "unclocked:not reached from core_clk"; do \
 	  item=$${case%%:*}; log=$(POWER_OUT)/test/$$item.log; \
 	  case $$item in \
 	    odb) args="--odb $(POWER_OUT)/test/missing.odb";; \
@@ -346,6 +352,7 @@ test-power-breakdown:
 	    macro-liberty) args="--macro-liberty $(POWER_OUT)/test/missing.lib";; \
 	    activity) args="--activity $(POWER_OUT)/test/missing.tcl";; \
 	    activity_bad) args="--activity $(POWER_OUT)/test/activity_bad.tcl";; \
+	    unclocked) args="--odb $(POWER_OUT)/test/unclocked.odb";; \
 	  esac; \
 	  if $(POWER_BREAKDOWN) $$args --out $(POWER_OUT)/test/$$item > $$log 2>&1; then \
 	    cat $$log; echo "test-power-breakdown: $$item passed"; exit 1; \
