@@ -37,6 +37,9 @@ port loads, drivers    ``power/ports.sdc``
 sign-off's figure      ``report.json`` of the same run, ``power_mw``
 =====================  ============================================================================
 
+A sign-off run of the power check alone (``--only power,ir``) extracts once and writes only ``TT.spef``.
+``make power-breakdown`` then reads that file for SS too, for the same reason.
+
 The activity file is read line by line. Each line must set one pin or port, and the file must end with the
 loop that applies them, word for word. Every activity must name a pin or port of the database, and every
 signal pin of a cell with a Liberty model must get one (205,984 pins did). The command was::
@@ -53,10 +56,13 @@ How cells are split
 A class is recognised from the database itself, from the names that the flow gives and from the netlist:
 
 - clock tree: every buffer and inverter reached from the ``core_clk`` port through buffers, inverters and
-  the clock gate. That is ``clkbuf_entry``, the two ``delaybuf_*_core_clk``, the ``clkbuf_*`` and
-  ``clkbuf_macro_*`` buffers, and the 529 ``clkload*`` cells that the tree builder adds as dummy loads,
-  whose outputs are left open;
-- clock gate: the ICG cell, ``u_train.u_clock_gate.u_icg``;
+  clock gates, every ICG's output included. That is ``clkbuf_entry``, the two ``delaybuf_*_core_clk``, the
+  ``clkbuf_*`` and ``clkbuf_macro_*`` buffers, and the 529 ``clkload*`` cells that the tree builder adds
+  as dummy loads, whose outputs are left open;
+- clock gate: every ICG cell whose ``CLK`` hangs on the tree. Route-08 has one, the engine's
+  ``u_train.u_clock_gate.u_icg`` (``ICGx1_ASAP7_75t_L``). The register-file gates of release 1.4
+  (``ICGx5p33DC_ASAP7_75t_L``, ``u_read_gate`` and ``u_write_gate`` in each two-port wrapper) and any gate
+  on a register group fall in the same class;
 - registers: the flops. Every one of the 6,522 is an SDFH scan flop;
 - hold buffers: ``holdN``, added by hold repair;
 - port buffers: ``inputN`` and ``outputN`` from ``buffer_ports``, and ``scan_in_K_buffer`` and
@@ -72,7 +78,11 @@ A class is recognised from the database itself, from the names that the flow giv
 
 Tap, end-cap and filler cells have no power and are not counted as cells. The 2,401 tap cells take 70.0 um2.
 
-A register, the clock gate or a macro belongs to the unit that its instance name starts with. The flow keeps
+Every register clock pin, every ICG's ``CLK`` and every macro clock pin (``rclk``, ``wclk``, ``clk``) must
+be reached from ``core_clk`` this way, or the breakdown fails, because a clock pin off the tree would leave
+its buffers in the wrong class.
+
+A register, a clock gate or a macro belongs to the unit that its instance name starts with. The flow keeps
 the RTL names of registers (``u_predistorter.g_tap[k].u_tap`` is tap k). Every other cell is given the units
 of the register, clock-gate and macro pins that it reaches forward through combinational cells, with an
 output port counting as the top level. A cell that reaches one unit belongs to it, and a cell that reaches
@@ -284,23 +294,57 @@ Observations
 - The ``scan_en`` buffers take 62.5 um2 and draw only leakage, because ``scan_en`` is held at 0 in the
   workload.
 
+Clock pins, enables and register groups
+---------------------------------------
+
+The breakdown was extended for the power work of release 1.4, after route-08. Its figures for route-17
+are in the record "Power baseline of release 1.3 over the traffic window".
+
+A clock pin's own internal power is its density times the Liberty's energy per edge. Every arc out of a
+flop, an ICG or a macro has the clock as its only related pin, so no other term of the cell moves with that
+density as long as it is not zero. The script halves the density of every clock pin, takes the timer's
+power of each cell again, and counts twice the fall as the pin's power. ``rclk`` and ``wclk`` of a register
+file are halved in separate passes. On route-17's database (run power8-02) the internal power of the six
+cells checked, three flops, the engine's ICG, a register file and a training RAM, was linear in the factor
+between 1 and 0.25, while at 0 a flop's output power vanished with its clock, which is why the density is
+halved and not cleared.
+
+- Macro clock pins: each pin's power at TT, the share of cycles in which it is clocked, and the duty of its
+  enable from the activity file (``ren_in`` for ``rclk``, ``wen_in`` for ``wclk``, ``ce_in`` and ``we_in``
+  for the training RAMs' ``clk``), with the pin's power scaled by that duty as an estimate of a gated pin.
+- Clock gates: each ICG's ``ENA`` and ``SE`` duty, the share of cycles in which ``GCLK`` pulses, and the
+  registers, macro pins, gates and tree cells behind it up to the next gate.
+- Register groups: a group is a register's RTL name with its bit indices removed, per unit. For each group
+  the report gives the flops, their clock-pin and total power, the share of cycles in which its busiest bit
+  changes and the mean over its bits, and the gate that clocks it with that gate's ``ENA`` duty. A flop's
+  output changes at most once a cycle and only when it loads, so the busiest bit's share is a lower bound
+  on the group's load duty. Twice that share estimates the duty when each load brings new data at even
+  odds. The clock-pin power in the remaining cycles (the idle estimate) orders the groups, and every group
+  is written to ``register_groups.tsv``.
+- Hold buffers on scan shift paths are counted on their own line.
+
+Activity shares are per cycle of the clock at the entry buffer's input.
+
 Not split or not checked
 ------------------------
 
 - 1,162 cells (134.4 um2, 0.33 mW at TT) reach more than one unit and stay unattributed: 634 combinational
   cells, 258 hold buffers, 128 repair buffers, 124 ``scan_en`` buffers and 18 port buffers.
-- The clock tree (7.29 mW) is not shared out to the units whose registers it clocks, and a register's clock
-  pin power is not separated from the rest of its power.
+- The clock tree (7.29 mW) is not shared out to the units whose registers it clocks. The clock pins'
+  own power has been split out since route-17 (above).
 - The netlist is flattened, so a combinational cell's unit is inferred from the registers it feeds. Logic
   that synthesis merged across a module boundary counts with the unit that receives it.
 - The activity comes from a simulation without cell delays, so glitch power is left out. SS uses the same
   activity and the typical macro models, and its parasitics equal TT's.
 - ``make test-power-breakdown`` shows the script failing on a missing database, SPEF, macro Liberty and
-  activity file and on an activity line that it cannot parse (3.6 s; it is in ``make signoff``). A TT total
-  that disagrees with sign-off's figure was seen to fail once, with a copy of sign-off's ``report.json`` set
-  to 71.0 mW (``FAIL power_breakdown: TT total 70.3033 mW ... differs from sign-off's 71.0000 mW``). That
-  case needs the whole run, so it is not in the test target. The check that units, classes and design
-  agree cannot be reached by a bad input and was not seen to fail.
+  activity file and on an activity line that it cannot parse (3.6 s for these cases; it is in
+  ``make signoff``). A TT total that disagrees with sign-off's figure was seen to fail once, with a copy of
+  sign-off's ``report.json`` set to 71.0 mW
+  (``FAIL power_breakdown: TT total 70.3033 mW ... differs from sign-off's 71.0000 mW``). That case needs the
+  whole run, so it is not in the test target. The check that units, classes and design agree cannot be reached
+  by a bad input and was not seen to fail. Since route-17 the test target also runs the breakdown on a copy of
+  the final database with one register's clock pin left open, which fails the clock reach check after one pass
+  over the database (2 min 21 s for the whole target on 2 threads).
 - ``make signoff`` runs ``make power-breakdown`` after sign-off, on that run's own outputs, so every release
   run leaves its breakdown in ``build/power_breakdown/``. The figures above were made by hand with the
   command given, not by ``make signoff``.
