@@ -326,6 +326,17 @@ technology would give, with VDD 5.4 um and VSS 16.2 um above the block's south e
 feed points a rail (``scripts/power_sources.py`` writes them into the sign-off configuration from the
 block's M7 straps). The integration notes ask the chip for the same grid.
 
+Power figure
+------------
+
+The workload run is two-thirds idle, so we judge power and static drop over its traffic, where every unit from
+the framer to the DAC port carries data. The bench raises rising edge e at (e + 0.5) ns with a 1 ns period.
+The workload's stimulus accepts 1,152 samples between edges 1,700 and 3,234, and its expected DAC events put
+the first output sample at edge 1,869 (169 cycles of latency). The window runs from the first output sample to
+the last input sample, so sign-off's ``[power]`` table sets ``from_ns`` = 1869.5 and ``to_ns`` = 3234.5, which
+is 1,365 clock cycles with a sample in 1,024 of them (0.75). The whole-run figure stays beside it for
+comparison with earlier releases.
+
 Timing closure
 --------------
 
