@@ -366,7 +366,8 @@ unit:
 	  || { tail -n 20 $(CHECKS)/unit_fft.log; exit 1; }
 	@verilator --binary --timing -Itests/cases/unit_datapath --top-module datapath_unit_tb -Mdir $(CHECKS)/unit_datapath \
 	  tb/unit/datapath_unit_tb.sv rtl/dpd_timebase.sv rtl/dpd_framer.sv rtl/dpd_fft.sv rtl/dpd_fft_stage.sv \
-	  rtl/dpd_equalizer.sv rtl/dpd_outbuf.sv rtl/dpd_ram_2p64x64.sv tb/models/fakeregfile_64x64.sv \
+	  rtl/dpd_equalizer.sv rtl/dpd_outbuf.sv rtl/dpd_ram_clock_gate.sv rtl/dpd_ram_2p64x64.sv tb/models/fakeregfile_64x64.sv \
+	  tb/cells/ICGx5p33DC_ASAP7_75t_L.sv \
 	  > $(CHECKS)/unit_datapath_build.log 2>&1 || { tail -n 20 $(CHECKS)/unit_datapath_build.log; exit 1; }
 	@$(CHECKS)/unit_datapath/Vdatapath_unit_tb > $(CHECKS)/unit_datapath.log 2>&1 || { tail -n 20 $(CHECKS)/unit_datapath.log; exit 1; }
 	@grep -qx "BENCH PASS" $(CHECKS)/unit_datapath.log && ! grep -q "BENCH FAIL" $(CHECKS)/unit_datapath.log \

@@ -1,6 +1,7 @@
 {
   "top": "dpd",
   "files": [
+    "rtl/dpd_ram_clock_gate.sv",
     "rtl/dpd_ram_2p64x64.sv",
     "rtl/dpd_ram_2p128x64.sv",
     "rtl/dpd_ram_1p256x64.sv",

@@ -10,12 +10,32 @@ module dpd_ram_2p128x64 (
   input  logic [63:0] write_mask
 );
 
+  // CLOCK GATES
+  // A port is clocked only in a cycle that moves data. The scan stage connects
+  // each gate's test enable to scan_en.
+  logic read_clk;
+  logic write_clk;
+
+  dpd_ram_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  dpd_ram_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

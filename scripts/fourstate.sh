@@ -43,7 +43,7 @@ print(design["clocks"][0]["period_ns"])')
 read -r -a rtl_files <<< "${design_fields[0]}"
 read -r -a bench_files <<< "${design_fields[1]}"
 period_ns=${design_fields[2]}
-clock_gate_model=tb/cells/ICGx1_ASAP7_75t_L.sv
+clock_gate_models=(tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/ICGx5p33DC_ASAP7_75t_L.sv)
 
 mkdir -p "$out"
 rm -rf "$out/src"
@@ -59,12 +59,12 @@ if [[ -n $patch_file ]]; then
   echo "fourstate: RTL patched by $patch_file"
 fi
 
-for file in "$clock_gate_model" "${rtl_files[@]}" "${bench_files[@]}"; do
+for file in "${clock_gate_models[@]}" "${rtl_files[@]}" "${bench_files[@]}"; do
   [[ -f $file ]] || fail "missing $file"
 done
 
 # BUILD
-if ! iverilog -g2012 -o "$out/dpd_tb.vvp" -s dpd_tb "$clock_gate_model" "${rtl_files[@]}" "${bench_files[@]}" \
+if ! iverilog -g2012 -o "$out/dpd_tb.vvp" -s dpd_tb "${clock_gate_models[@]}" "${rtl_files[@]}" "${bench_files[@]}" \
     > "$out/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$out/compile.log" | head -n 20
   fail "iverilog could not build the bench (log $out/compile.log)"

@@ -41,7 +41,7 @@ period_ns=${design_fields[2]}
 if ((${#runs[@]} == 0)); then
   runs=("${design_fields[@]:3}")
 fi
-clock_gate_model=tb/cells/ICGx1_ASAP7_75t_L.sv
+clock_gate_models=(tb/cells/ICGx1_ASAP7_75t_L.sv tb/cells/ICGx5p33DC_ASAP7_75t_L.sv)
 binds=tb/dpd_ram_binds.sv
 
 mkdir -p "$out"
@@ -58,14 +58,14 @@ if [[ -n $patch_file ]]; then
   echo "ram_writes: RTL patched by $patch_file"
 fi
 
-for file in "$clock_gate_model" "${rtl_files[@]}" "${bench_files[@]}" "$binds"; do
+for file in "${clock_gate_models[@]}" "${rtl_files[@]}" "${bench_files[@]}" "$binds"; do
   [[ -f $file ]] || fail "missing $file"
 done
 
 # BUILD
 # The bind file puts a write probe on each of the training engine's RAM macros
 if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module dpd_tb -Mdir "$out/obj" "$clock_gate_model" "${rtl_files[@]}" "${bench_files[@]}" "$binds" \
+    --top-module dpd_tb -Mdir "$out/obj" "${clock_gate_models[@]}" "${rtl_files[@]}" "${bench_files[@]}" "$binds" \
     > "$out/build.log" 2>&1; then
   grep -m 20 -E '%Error|error:' "$out/build.log"
   fail "verilator could not build the bench (log $out/build.log)"
