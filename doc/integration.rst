@@ -130,6 +130,12 @@ scan flops and the clock gate through a chain of large buffers built for slew. I
 reaches the flop of the worst shift path 1.3 ns after the pin at SS, and at 100 MHz it leaves 4.5 ns of
 slack.
 
+Every clock gate, the training engine's and the register files', takes ``scan_en`` as its test enable, so
+while ``scan_en`` is high every register file and training RAM is clocked on every edge and takes the random
+words that the chains put on its write enables, addresses and data. After a scan test the chip must load the
+equalizer coefficients and all gain tables again through the configuration chain before traffic starts, and
+must not trust the captured training sums of a run that a scan test interrupted.
+
 Latency
 -------
 
