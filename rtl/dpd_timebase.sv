@@ -31,7 +31,8 @@ module dpd_timebase (
   //
   //   edge        boundary B, slot j sampled at e
   //   e + 1       sample_accept, sample_slot
-  //   e + 2       framer RAM write
+  //   e + 3       framer RAM write of an odd slot and the even slot before it
+  //   B + 34      framer RAM write of an even slot that ends its block
   //   B + 34 + t  framer RAM read of transform input t, t = 0..31
   //   B + 35 + t  forward transform input (real part, imaginary part one cycle later)
   //   B + 77 + t  equalizer input (forward transform 42)
