@@ -139,6 +139,20 @@ module dpd #(
     .release_set       (release_set)
   );
 
+  // BLOCK USE
+  // One bit a block, shifted in when the next block starts: the block accepted a sample. Bit 1 belongs to
+  // the block whose bins enter the equalizer next and bit 2 to the block whose outputs the output buffer
+  // writes next, as the sets of the timebase do.
+  logic [2:0] block_used;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      block_used <= '0;
+    end else if (block_start) begin
+      block_used <= {block_used[1:0], ended_count != 5'd0};
+    end
+  end
+
   // FRAMER
   logic [13:0] frame_real;
   logic [13:0] frame_imag;
@@ -192,6 +206,7 @@ module dpd #(
     .in_imag            (bin_imag),
     .in_index           (bin_index),
     .equalizer_set      (equalizer_set),
+    .equalizer_used     (block_used[1]),
     .coef_write_enable  (coef_write_enable),
     .coef_write_address (coef_write_address),
     .coef_write_real    (coef_write_real),
@@ -234,6 +249,7 @@ module dpd #(
     .in_imag          (inverse_imag),
     .in_index         (inverse_index),
     .block_index      (block_index),
+    .output_used      (block_used[2]),
     .release_valid    (release_valid),
     .release_boundary (release_boundary),
     .release_restart  (release_restart),

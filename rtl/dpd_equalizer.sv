@@ -5,6 +5,7 @@ module dpd_equalizer (
   input  logic [13:0] in_imag,             // imaginary part of item in_index - 1
   input  logic [4:0]  in_index,
   input  logic        equalizer_set,       // set of the block whose bins enter next
+  input  logic        equalizer_used = 1'b1, // that block carries samples (left open: every block)
   input  logic        coef_write_enable,
   input  logic [5:0]  coef_write_address,  // {set, bin}
   input  logic [13:0] coef_write_real,
@@ -108,27 +109,32 @@ module dpd_equalizer (
   endfunction
 
   // COEFFICIENT READ
-  // The read for item t is issued two cycles ahead; the set is taken at the block's first bin.
+  // The read for item t is issued two cycles ahead; the set is taken at the block's first bin. A block
+  // without samples reads nothing, since no output of its frame is ever released.
   // Bin order of the forward output: k = 16 t0 + 8 t4 + 4 t1 + 2 t2 + t3.
   logic [4:0] lead_index;
   logic [4:0] lead_bin;
   logic frame_set;
   logic lead_set;
+  logic frame_used;
+  logic lead_used;
   logic [5:0] coef_read_address;
   logic [63:0] coef_read_data;
 
   assign lead_index = in_index + 5'd2;
   assign lead_bin = {lead_index[0], lead_index[4], lead_index[1], lead_index[2], lead_index[3]};
   assign lead_set = (lead_index == 5'd0) ? equalizer_set : frame_set;
+  assign lead_used = (lead_index == 5'd0) ? equalizer_used : frame_used;
 
   always_ff @(posedge clk) begin
     frame_set <= lead_set;
+    frame_used <= lead_used;
     coef_read_address <= {lead_set, lead_bin};
   end
 
   dpd_ram_2p64x64 u_ram (
     .clk           (clk),
-    .read_enable   (1'b1),
+    .read_enable   (frame_used),
     .read_address  (coef_read_address),
     .read_data     (coef_read_data),
     .write_enable  (coef_write_enable),

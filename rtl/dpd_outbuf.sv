@@ -7,6 +7,7 @@ module dpd_outbuf (
   input  logic [13:0] in_imag,           // imaginary part of item in_index - 1
   input  logic [4:0]  in_index,
   input  logic [1:0]  block_index,
+  input  logic        output_used = 1'b1, // block of the next item 0 carries samples (left open: every block)
   input  logic        release_valid,
   input  logic        release_boundary,
   input  logic        release_restart,
@@ -28,12 +29,14 @@ module dpd_outbuf (
 
   // OUTPUT RAM WRITE
   // Inverse output item t is sample n = 16 t0 + 8 t3 + 4 t2 + 2 t1 + t4 of the frame, slot n - 8.
-  // The block's item 0 arrives 122 edges after its boundary, three boundaries later.
+  // The block's item 0 arrives 122 edges after its boundary, three boundaries later. A block without
+  // samples is not written, because no slot of it is ever released.
   logic [4:0] sample;
   logic [11:0] real_round;
   logic [4:0] slot;
   logic keep;
   logic [1:0] write_block;
+  logic write_used;
   logic write_enable;
   logic [5:0] write_address;
   logic write_high;
@@ -47,11 +50,12 @@ module dpd_outbuf (
     keep <= (sample[4:3] != 2'b00);
     if (in_index == 5'd0) begin
       write_block <= block_index - 2'd3;
+      write_used <= output_used;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_enable <= keep;
+    write_enable <= keep && write_used;
     write_address <= {write_block, slot[4:1]};
     write_high <= slot[0];
     write_sample <= {round_output(in_imag), real_round};
