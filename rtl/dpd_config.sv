@@ -116,6 +116,25 @@ module dpd_config #(
     cfg_out_data <= chain_word;
   end
 
+  // CHAIN CLOCK GATE
+  // The packet parser and the read tracker load only when the chain register holds a valid word, and the
+  // table write data one edge later, so their clock runs in those cycles alone. The enable is a register
+  // because the gate checks it at its own clock pin, ahead of the flops. The scan stage connects the
+  // gate's test enable to scan_en.
+  logic chain_active;
+  logic chain_clk;
+
+  always_ff @(posedge clk) begin
+    chain_active <= cfg_in_valid || cfg_out_valid;
+  end
+
+  dpd_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (chain_active),
+    .test_enable (1'b0),
+    .gated_clk   (chain_clk)
+  );
+
   // READ TRACKING
   // Runs on the incoming word, so that each response slot is known one cycle before it arrives.
   logic       read_live;                // the answered read has words still to come
@@ -139,7 +158,7 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge chain_clk) begin
     if (read_header) begin
       read_remaining <= cfg_out_data[8:0] - 9'd1;
       read_pads <= 3'd4;
@@ -180,7 +199,7 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge chain_clk) begin
     if (read_live) begin
       read_address <= next_read_address;
     end
@@ -283,7 +302,7 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge chain_clk) begin
     if (header_word) begin
       packet_remaining <= header_length;
       packet_relevant <= header_relevant;
@@ -490,10 +509,13 @@ module dpd_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge chain_clk) begin
     write_index <= packet_address[6:0];
-    write_set <= !active_set;
     write_real <= packet_second;
+  end
+
+  always_ff @(posedge clk) begin
+    write_set <= !active_set;
     write_imag <= cfg_out_data[13:0];
   end
 
