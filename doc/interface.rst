@@ -307,6 +307,6 @@ cycles after the port. Let ``rst_n`` be sampled low first at edge a and high aga
 Scan
 ----
 
-``scan_en`` high shifts the eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz and enables the
-training engine's clock gate. The chains are stitched in the flow, balanced to within one flop. The
+``scan_en`` high shifts the eight chains from ``scan_in[k]`` to ``scan_out[k]`` at 100 MHz and enables every
+clock gate. The chains are stitched in the flow, balanced to within one flop. The
 integration notes give each chain's length and polarity.

@@ -222,11 +222,63 @@ coefficient and gain RAMs in every block, so the chain never reads them. Our sim
 return the old word when a read and a masked write meet on one entry. The macros have a typical Liberty only,
 so every timing figure that rests on them is an estimate with a 10% derate.
 
+Register-file ports
+^^^^^^^^^^^^^^^^^^^
+
+Each port of a two-port register file is clocked through a kit clock gate of its own
+(``ICGx5p33DC_ASAP7_75t_L`` in ``dpd_ram_clock_gate``): ``rclk`` is enabled by the read enable and ``wclk``
+by the write enable, which are also the macro's ``ren_in`` and ``wen_in``. The Liberty charges 1.345 pJ at
+every clock edge whether the port moves data or not, so each unit enables a port only in a cycle whose data
+is used. Every enable is a register, because the gate checks it at its own clock pin, which the tree reaches
+earlier than the macro's.
+
+The table gives the share of edges at which each enable is high, over the traffic window of the
+``workload`` run (edges 1,870 to 3,234) and over the whole run (3,434 edges), with the units' enables of
+release 1.3 (run ``rtl8-01``) and with the qualified ones (run ``rtl8-05``).
+
+===========  =====  ===========================================  =======  =======  =======  =======
+RAM          port   enabled at an edge that                      traffic  traffic  run      run
+                                                                 before   now      before   now
+===========  =====  ===========================================  =======  =======  =======  =======
+framer       write  completes a word: an odd slot with the even  0.750    0.374    0.335    0.168
+                    slot before it, or an even slot that ends
+                    its block
+framer       read   reads a slot that the present or the next    1.000    1.000    1.000    0.454
+                    block counts make valid
+coefficient  write  writes a table entry                         0        0        0.009    0.009
+coefficient  read   reads a bin of a block that carries samples  1.000    1.000    1.000    0.447
+output       write  keeps a slot of a block that carries         0.750    0.750    0.752    0.335
+                    samples
+output       read   releases a slot                              0.749    0.749    0.335    0.335
+gain, each   write  writes a table entry                         0        0        0.037    0.037
+gain, each   read   looks up a sample                            0.750    0.750    0.335    0.335
+===========  =====  ===========================================  =======  =======  =======  =======
+
+- Framer. An even slot waits in a register for the odd slot after it, and the word is written once with both
+  halves. The write moves to edge e + 3, where e is the odd slot's edge, and still lands before the frame's
+  first read of the block at B + 35. A block that ends on an even slot writes that half alone at B + 34,
+  which phase 31 foretells. A block cut short by a realignment or a reset keeps its waiting even slot until
+  the next one replaces it, because no frame reads that block's slots as valid.
+- The framer's read port stays enabled in every cycle of traffic. The two halves of a word are frame items n
+  and n + 1, which the transform's input order takes 16 cycles apart, so no word is read once for both.
+  Pairing slots j and j + 16 in a word would let 8 words a block be read once, but then only 4 words a block
+  could be written once, and the enabled edges would be the same 44 a block.
+- A block without samples has no output that is ever released, so the equalizer reads no coefficient for it
+  and the output buffer writes none of its slots. The top keeps one bit a block for this, shifted at each
+  block start beside the timebase's sets. In traffic every block carries 24 samples, so these two ports save
+  power only while the traffic is off.
+- The gain tables read on each lookup and are written by table writes only. Taps 1 and 2 also read in their
+  first one and two lookups after a restart, whose gains multiply a zero sample, and we leave those reads.
+
+At 2.69 pJ an enabled cycle (two edges), the framer's write port saves about 1.0 mW in traffic and the four
+qualified ports about 4.5 mW over the whole run, both estimates on the typical-only macro model.
+
 Clocking, reset and test
 ------------------------
 
 There is one clock, ``core_clk``: 1.0 GHz in mode ``func`` and 100 MHz in mode ``shift``. There are no other
-clocks, dividers or crossings. The only gated branch is the training engine's.
+clocks, dividers or crossings. Gated branches of it clock the training engine, the chain unit's packet parser
+and read tracker, and each port of the six register files (see Memories).
 
 ``rst_n`` is synchronous. It is registered at the north edge and spread by a register tree of depth 3, and
 only control state is reset. The reset reaches no output through logic, because the 500 ps outside on the
@@ -235,7 +287,47 @@ north and 650 ps on the south leave no room for a port-to-port path. The cycle-b
 
 Full scan has eight chains balanced to within one flop, stitched by placement, with ``scan_in[7:0]`` and
 ``scan_out[7:0]`` on the north edge. The RTL declares the scan ports and ties ``scan_out`` low until the flow
-stitches the chains. ``scan_en`` drives the clock gate's test enable.
+stitches the chains. ``scan_en`` drives every clock gate's test enable. The training engine's gate takes it
+in the RTL, and the RTL ties the others low, since the units below the top have no ``scan_en``. The scan
+stage connects every ICG's ``SE`` to ``scan_en``.
+
+Register clock gates
+^^^^^^^^^^^^^^^^^^^^
+
+We chose groups of registers from their load enables over the traffic window of the ``workload`` run (run
+``rtl8-05``), because over the whole run every sample-qualified enable looks a third as busy as in traffic.
+A group gets a gate of its own when its enable is low in most cycles of the window, when it holds tens of
+flops or more, and when a register one edge ahead can enable it exactly. Each gate is another early branch
+for the tree, so we prefer few, large groups. Inside a gate the registers keep their own load conditions,
+and they hold the same value at every edge as on ``core_clk``.
+
+==============================================  ======================  =====  ======  ================
+group                                           module                  flops  enable  gate
+==============================================  ======================  =====  ======  ================
+training engine                                 ``dpd_train``           1,207  0.037   ``u_clock_gate``
+packet parser, read tracker, table write index  ``dpd_config``          91     0.044   ``u_chain_gate``
+and real part
+swap and arm counters, swap target              ``dpd_config``          15     0       none
+``FB_DELAY``                                    ``dpd_config``          8      0       none
+``ERROR`` and ``DROP_COUNT``                    ``dpd_config``          14     0       none
+block counts, restart marks, sets, epoch age,   ``dpd_timebase``,       28     0.031   none
+block use bits                                  ``dpd``
+framer's waiting even and odd words             ``dpd_framer``          54     0.375   none
+half-butterfly and rotator operands, 10 stages  ``dpd_fft_stage``       520    0.500   none
+predistorter delay line                         ``dpd_predistorter``    62     0.750   none
+==============================================  ======================  =====  ======  ================
+
+- The chain gate is enabled by ``chain_active``, registered from ``cfg_in_valid`` or ``cfg_out_valid``. The
+  parser and the read tracker load only on a valid word in the chain register, and the table write index
+  and real part follow the parser one edge later. The table write set and imaginary part stay on
+  ``core_clk``, since ``active_set`` and ``cfg_out_data`` move without a chain word.
+- The swap and arm counters count down after their packet has left the chain, ``FB_DELAY``, ``ERROR``,
+  ``DROP_COUNT`` and the timebase's history are reset, and the timebase's history loads at a boundary that a
+  strobe can make in the same cycle. None of them has an enable that a register can give one edge ahead
+  without copying its logic, and together they hold 65 flops.
+- The framer's words load on ``sample_accept`` and the slot's low bit, which the framer sees only in the
+  cycle of the load. The transform operands are busy half of the time and would need 20 gates. The delay
+  line is busy three quarters of it.
 
 Floorplan
 ---------
