@@ -51,6 +51,7 @@ KEY_place_detail = $(call settings_of,place_detail) $(CONSTRAINTS) flow/place_de
 KEY_report_placed = $(call settings_of,report_placed) $(CONSTRAINTS) flow/report_placed.tcl $(OPENROAD_TOOL)
 KEY_ir_placed = $(call settings_of,ir_placed) $(CONSTRAINTS) flow/ir_placed.tcl $(OPENROAD_TOOL)
 KEY_cts = $(call settings_of,cts) $(CONSTRAINTS) flow/cts.tcl $(OPENROAD_TOOL)
+KEY_scan_order = $(call settings_of,scan_order) flow/scan_order.tcl $(OPENROAD_TOOL)
 KEY_cts_repair = $(call settings_of,cts_repair) $(CONSTRAINTS) flow/cts_repair.tcl $(OPENROAD_TOOL)
 KEY_grt = $(call settings_of,grt) $(CONSTRAINTS) flow/grt.tcl $(OPENROAD_TOOL)
 KEY_route = $(call settings_of,route) flow/route.tcl $(OPENROAD_TOOL)
@@ -89,7 +90,8 @@ $(eval $(call openroad_stage,report_placed,reports/3_placed_summary.txt,3_3_plac
 $(eval $(call openroad_stage,ir_placed,reports/3_placed_ir.txt,3_3_placed.odb))
 
 $(eval $(call openroad_stage,cts,4_1_cts.odb,3_3_placed.odb))
-$(eval $(call openroad_stage,cts_repair,4_2_repaired.odb,4_1_cts.odb))
+$(eval $(call openroad_stage,scan_order,4_1_scan.odb,4_1_cts.odb))
+$(eval $(call openroad_stage,cts_repair,4_2_repaired.odb,4_1_scan.odb))
 $(eval $(call openroad_stage,grt,5_1_grt.odb,4_2_repaired.odb))
 $(eval $(call openroad_stage,route,5_2_route.odb,5_1_grt.odb))
 $(eval $(call openroad_stage,extract_route,5_2_route.spef,5_2_route.odb))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 use_settings clock repair
-open_checkpoint 4_1_cts.odb
+open_checkpoint 4_1_scan.odb
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 

@@ -8,7 +8,7 @@ import sys
 
 import odb
 
-STAGES = ["2_1_floorplan", "2_2_pdn", "3_1_global", "3_2_scan", "3_3_placed", "4_1_cts", "4_2_repaired",
+STAGES = ["2_1_floorplan", "2_2_pdn", "3_1_global", "3_2_scan", "3_3_placed", "4_1_cts", "4_1_scan", "4_2_repaired",
           "5_1_grt", "5_2_route", "5_3_eco", "6_final"]
 TEXT_FILES = ["dpd/1_synth.v", "dpd/3_3_placed.v", "dpd/5_2_route.spef", "dpd/5_3_eco.spef", "dpd/6_final.spef",
               "dpd/6_final.def", "dpd/6_final.v"]
