@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-use_settings floorplan
+use_settings floorplan scan
 open_checkpoint 3_1_global.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -157,6 +157,137 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   }
 }
 close $report
+
+# SCAN ENABLE TREE
+# Repair alone strings scan_en through a chain of large buffers built for slew, so
+# the net gets a tree here. The loads are halved across the longer side of their
+# box until a group is small enough, each group gets a buffer, and the buffers are
+# grouped the same way, level by level, up to one buffer behind the port buffer.
+# A buffer stands on its group's member nearest the group's centre, which is
+# always in a row, never on a macro.
+proc split_group {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [split_group [lrange $points 0 [expr {$half - 1}]] $limit] \
+    [split_group [lrange $points $half end] $limit]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set points {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend points [list {*}[inst_centre [$iterm getInst]] $iterm]
+  }
+}
+set smallest [$db findMaster [lindex $scan_enable_buffers 0]]
+set levels {}
+set level 0
+while {[llength $points] > 1} {
+  incr level
+  set limit [expr {$level == 1 ? $scan_enable_leaf_loads : $scan_enable_fanout}]
+  set buffers {}
+  set index 0
+  foreach group [split_group $points $limit] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set spot [lindex [lsort -integer -index 3 [lmap point $group {
+      list {*}$point [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    }]] 0]
+
+    set name scan_enable_${level}_$index
+    set buffer [odb::dbInst_create $block $smallest ${name}_buffer]
+    $buffer setLocation [expr {[lindex $spot 0] - [$smallest getWidth] / 2}] \
+      [expr {[lindex $spot 1] - [$smallest getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      set load [lindex $point 2]
+      if {$level == 1} {
+        $load disconnect
+        $load connect $net
+      } else {
+        [$load findITerm A] connect $net
+      }
+    }
+    lappend buffers [list {*}[inst_centre $buffer] $buffer]
+    incr index
+  }
+  dict set levels $level [lmap point $buffers {lindex $point 2}]
+  set points $buffers
+}
+[[lindex $points 0 2] findITerm A] connect $scan_enable
+
+# Each buffer, from the leaves up, and then the port buffer, grows to the smallest
+# size whose worst slew at SS on its net stays within the target. Resizing a
+# buffer drops the parasitics of the net at its input, so they are estimated again.
+proc size_for_slew {name} {
+  global scan_enable_buffers scan_enable_slew_ps
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]]
+  set input [get_nets -of_objects [get_pins $name/A]]
+  set current [lsearch $scan_enable_buffers [get_property [get_cells $name] ref_name]]
+  foreach master [lrange $scan_enable_buffers [expr {max($current, 0)}] end] {
+    replace_cell $name $master
+    est::estimate_parasitic_net $input
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$worst <= $scan_enable_slew_ps} {
+      break
+    }
+  }
+  return $master
+}
+
+# A buffer sized up sharpens the slew into the level below, which was sized
+# before it, so the sizing is repeated until the whole tree meets the target.
+# Buffers only grow, so that the passes settle.
+set port_buffer [[[lindex [lmap iterm [$scan_enable getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+}] 0] getInst] getName]
+set tree_nets [concat [list [$scan_enable getName]] [lmap buffer [concat {*}[dict values $levels]] {
+  [[$buffer findITerm Y] getNet] getName
+}]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set sizes {}
+  dict for {level buffers} $levels {
+    estimate_parasitics -placement
+    foreach buffer $buffers {
+      dict incr sizes "$level [regsub {_ASAP7_75t_\w+$} [size_for_slew [$buffer getName]] {}]"
+    }
+  }
+  estimate_parasitics -placement
+  set port_master [size_for_slew $port_buffer]
+
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach net $tree_nets {
+    foreach pin [get_pins -of_objects [get_nets $net]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  puts [format "Scan enable: sizing pass %d, worst slew %.1f ps at SS" $pass $worst]
+  if {$worst <= $scan_enable_slew_ps} {
+    break
+  }
+}
+if {$worst > $scan_enable_slew_ps} {
+  error "the scan enable tree misses its slew target of $scan_enable_slew_ps ps"
+}
+dict for {level buffers} $levels {
+  set counts [lmap {key count} [dict filter $sizes key "$level *"] {string cat "$count [lindex $key 1]"}]
+  puts "Scan enable: level $level, [llength $buffers] buffers ([join $counts {, }])"
+}
+puts "Scan enable: port buffer $port_buffer is $port_master"
 
 eliminate_dead_logic
 connect_supplies
