@@ -233,9 +233,22 @@ only control state is reset. The reset reaches no output through logic, because 
 north and 650 ps on the south leave no room for a port-to-port path. The cycle-by-cycle behaviour is in
 ``doc/interface.rst``.
 
-Full scan has eight chains balanced to within one flop, stitched by placement, with ``scan_in[7:0]`` and
-``scan_out[7:0]`` on the north edge. The RTL declares the scan ports and ties ``scan_out`` low until the flow
-stitches the chains. ``scan_en`` drives the clock gate's test enable.
+Full scan has eight chains balanced to within one flop, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the
+north edge. The RTL declares the scan ports and ties ``scan_out`` low until the flow stitches the chains.
+``scan_en`` drives the scan enable of every flop and the clock gate's test enable.
+
+- The scan stage swaps the flops for their scan twins and stitches the chains by location after global
+  placement. Once the clock tree is built, a stage of its own orders them again along the tree, leaf by
+  leaf and siblings next, and cuts that order into the eight chains. A hop from one flop's output to the
+  next flop's scan input is a bare wire with about 20 ps of hold slack at FF when both flops hang on one
+  clock leaf. Between leaves it loses the derate on the part of the tree that the two flops do not share,
+  and hold repair, with its 15 ps margin, padded such hops with buffers. Ordered by location, 3,570 of the
+  6,514 hops changed leaf and carried 2,260 hold buffers at global route. Ordered along the tree, 559 change
+  leaf and carry 236 (runs ``scan8-01`` and ``scan8-03``, ``runs/scan_order.rst``).
+- The scan stage also builds the ``scan_en`` net as a tree by location, 32 loads on a leaf buffer and eight
+  buffers on each buffer above, each sized for 100 ps of slew at SS. Repair leaves it alone, and its latest
+  flop sees ``scan_en`` 407 ps after the pin at SS, where the chain of 141 ``BUFx24`` that repair built for
+  slew took 1,426 ps (runs ``scan8-01`` and ``scan8-03``, at global route).
 
 Floorplan
 ---------

@@ -37,3 +37,27 @@ latest arrival at a scan flop, SS         1,367 ps after the pin  1,428 ps after
 The setup path of route-07 runs through 17 of the ``BUFx24`` in a chain. At 100 MHz that is no concern, but
 it is not a balanced tree, and its latest flop sees ``scan_en`` 1.4 ns after the pin at SS. A tree built for
 delay would cut the models' setup arc (1,071 ps at SS) by most of that. It was not tried.
+
+Buffer tree (runs scan8-01 and scan8-03)
+----------------------------------------
+
+From commit 6939dba the scan stage gives ``scan_en`` a tree of its own before repair sees the net. The loads
+are grouped by location, 32 on a leaf buffer and eight buffers on each buffer above, and every buffer takes
+the smallest size that keeps the slew at SS within 100 ps on placement parasitics. Repair finds nothing to
+do on it, and the tree is the same after the tree's repair and after global route. The figures below are
+at global route, with global-route parasitics in mode shift, and not on a routed database like those
+above (``runs/scan_order.rst`` has the rest):
+
+========================================  =====================================  =====================
+figure (mode shift, global route)         scan8-01 (release 1.3's flow)          scan8-03
+========================================  =====================================  =====================
+buffers on the net                        141 ``BUFx24``, up to 15 deep          293 in four levels
+hold buffers on the net                   3 ``BUFx2``                            0
+area of those buffers                     61.7 um2, and 0.2 um2 of hold buffers  35.3 um2
+worst setup to a scan flop at SS          +4,435.5 ps                            +5,485.1 ps
+worst hold at FF                          +23.0 ps                               +98.0 ps
+latest arrival at a scan flop, SS         1,426 ps after the pin                 407 ps after the pin
+worst slew on the net at SS               178.3 ps                               117.6 ps
+========================================  =====================================  =====================
+
+In scan8-03 the worst setup from ``scan_en`` is the training engine's clock gate, +5,381.7 ps.
