@@ -31,8 +31,10 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
-# Stops the session on an SDC line whose object list matches nothing.
-proc read_constraints {path} {
+# Stops the session on an SDC line whose object list matches nothing. With
+# -as_written the held clock gates stay as the SDC leaves them, for a session
+# that writes the constraints out.
+proc read_constraints {path args} {
   sta::redirect_string_begin
   set failed [catch {read_sdc $path} message]
   set log [sta::redirect_string_end]
@@ -42,6 +44,25 @@ proc read_constraints {path} {
   }
   if {[regexp {STA-(0366|0367|0368|0369|0373|0374|0375)[^\n]*} $log unmatched]} {
     error "$path names an object that does not exist: $unmatched"
+  }
+  if {"-as_written" ni $args} {
+    time_held_clock_gates
+  }
+}
+
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1: the
+# Liberty's rising arc has no condition, and a true condition on the falling arc
+# disables it. Such a pin is set to an unknown value, so that the gate's loads are
+# timed as sign-off times them. The framer's and the equalizer's read enables are
+# tied high.
+proc time_held_clock_gates {} {
+  foreach gate [clock_gates] {
+    foreach name {ENA SE} {
+      set pin [get_pins [$gate getName]/$name]
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        set_logic_dc $pin
+      }
+    }
   }
 }
 
@@ -86,6 +107,42 @@ proc macro_instances {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Clock gates, found by master. A macro clock gate is one whose output clocks
+# macro pins and nothing else.
+proc clock_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macro_clock_gates {} {
+  set found {}
+  foreach gate [clock_gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set macro_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          incr macro_loads
+        }
+      }
+    }
+    if {$loads && $loads == $macro_loads} {
+      lappend found $gate
     }
   }
   return $found

@@ -11,5 +11,5 @@ read_spef -corner fast $views_dir/dpd_ff.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+read_constraints constraints/$mode.sdc -as_written
 write_sdc -no_timestamp $views_dir/dpd_$mode.sdc
