@@ -165,18 +165,110 @@ proc connect_supplies {} {
 }
 
 # REPORTS
-# Clock arrival (midway between early and late) at every register and macro clock
-# pin, at each corner; ports' registers against the registers' mean.
-proc report_clock_figures {name} {
-  global build_dir
-  set macro_pins {}
-  foreach inst [macro_instances] {
-    foreach iterm [$inst getITerms] {
-      if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
+# Clock arrival (midway between early and late) at each corner over the sinks:
+# every register and macro clock pin, gated ones included, and ports' registers
+# against the registers' mean. A clock gate's own clock pin is no sink, so each
+# gate is reported on its own, by its delay and output slew at the slow corner and
+# its clock-gating setup and hold.
+proc rise_arrival_ps {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals core_clk $corner]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
+}
+
+proc worst_slack_ps {pins delay corner} {
+  set paths [find_timing_paths -path_delay $delay -to $pins -scenes $corner -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Clock pins of the registers among the pins given
+proc register_clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set found [get_full_name $clock_pin] $clock_pin
     }
   }
+  return [dict values $found]
+}
+
+# A time against the mean arrival at the pins given
+proc offset_ps {time pins corner} {
+  set times {}
+  foreach pin $pins {
+    set arrival [rise_arrival_ps $pin $corner]
+    if {$arrival ne ""} {
+      lappend times $arrival
+    }
+  }
+  if {$time eq "" || ![llength $times]} {
+    return ""
+  }
+  return [expr {$time - [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc figure {value} {
+  return [expr {$value eq "" ? "none" : [format %.1f $value]}]
+}
+
+# Register clock pins, and macro clock pins with the macros' other inputs
+proc clock_sinks {} {
+  global macro_masters
+  set sinks [dict create registers {} macros {} macro_inputs {}]
+  foreach inst [macro_instances] {
+    set cell [get_cells [$inst getName]]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin is_clock]} {
+        dict lappend sinks macros $pin
+      } else {
+        lappend inputs $pin
+      }
+    }
+    dict set sinks macro_inputs [get_full_name $cell] $inputs
+  }
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {$master ni $macro_masters && ![string match ICG* $master]} {
+      dict lappend sinks registers $pin
+    }
+  }
+  return $sinks
+}
+
+# Earliest and latest arrival over the sinks at one corner
+proc sink_spread_ps {corner} {
+  sta::worst_slack_cmd max
+  set sinks [clock_sinks]
+  set times {}
+  foreach pin [concat [dict get $sinks registers] [dict get $sinks macros]] {
+    set time [rise_arrival_ps $pin $corner]
+    if {$time eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend times $time
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc report_clock_figures {name} {
+  global build_dir
+  sta::worst_slack_cmd max
+
+  # SINKS
+  set sinks [clock_sinks]
+  set pins(registers) [dict get $sinks registers]
+  set pins(macros) [dict get $sinks macros]
+  set macro_inputs [dict get $sinks macro_inputs]
   set port_registers {}
   set inputs [lmap port [all_inputs -no_clocks] {expr {[get_name $port] eq "scan_en" ? [continue] : $port}}]
   foreach pin [concat [get_fanin -to [all_outputs] -flat -startpoints_only] \
@@ -188,52 +280,122 @@ proc report_clock_figures {name} {
       }
     }
   }
-  sta::worst_slack_cmd max
+
   set lines {}
   foreach corner {slow fast} {
     foreach group {registers macros} {
       set times {}
-      set pins [expr {$group eq "registers" ? [sta::all_registers -clock_pins] : $macro_pins}]
-      foreach pin $pins {
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $arrivals core_clk $corner]} {
-          lappend times [expr {[dict get $arrivals core_clk $corner] * 1e12}]
+      foreach pin $pins($group) {
+        set time [rise_arrival_ps $pin $corner]
+        if {$time eq ""} {
+          error "no clock arrival at [get_full_name $pin]"
         }
+        lappend times $time
       }
       if {![llength $times]} {
         error "no clock arrival at the $group"
       }
-      set count($group) [llength $times]
       set low($group) [tcl::mathfunc::min {*}$times]
       set high($group) [tcl::mathfunc::max {*}$times]
       set mean($group) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     set port_offset 0.0
     dict for {label pin} $port_registers {
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {[dict exists $arrivals core_clk $corner]} {
-        set offset [expr {[dict get $arrivals core_clk $corner] * 1e12 - $mean(registers)}]
-        if {abs($offset) > abs($port_offset)} {
-          set port_offset $offset
-        }
+      set time [rise_arrival_ps $pin $corner]
+      if {$time ne "" && abs($time - $mean(registers)) > abs($port_offset)} {
+        set port_offset [expr {$time - $mean(registers)}]
       }
     }
     set all_low [expr {min($low(registers), $low(macros))}]
     set all_high [expr {max($high(registers), $high(macros))}]
     lappend lines [format "clock_%s_insertion_ps %.1f" $corner $all_high]
     lappend lines [format "clock_%s_skew_ps %.1f" $corner [expr {$all_high - $all_low}]]
-    lappend lines [format "clock_%s_registers_ps %.1f %.1f %.1f (%d pins, min mean max)" $corner \
-      $low(registers) $mean(registers) $high(registers) $count(registers)]
-    lappend lines [format "clock_%s_macros_ps %.1f %.1f %.1f (%d pins, min mean max)" $corner \
-      $low(macros) $mean(macros) $high(macros) $count(macros)]
+    foreach group {registers macros} {
+      lappend lines [format "clock_%s_%s_ps %.1f %.1f %.1f (%d pins, min mean max)" $corner $group \
+        $low($group) $mean($group) $high($group) [llength $pins($group)]]
+    }
     lappend lines [format "clock_%s_port_offset_ps %.1f (%d port registers, worst from the mean)" $corner \
       $port_offset [dict size $port_registers]]
   }
   set worst_slew 0.0
-  foreach pin [concat [sta::all_registers -clock_pins] $macro_pins] {
+  foreach pin [concat $pins(registers) $pins(macros)] {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
   lappend lines [format "clock_slow_slew_ps %.1f (worst clock pin)" $worst_slew]
+
+  # MACRO CLOCK PINS
+  # Arrival at each corner and against the mean of the registers that launch into
+  # the macro and capture from it, and the worst hold at its inputs at the fast corner
+  foreach pin $pins(macros) {
+    set macro [get_cells -of_objects $pin]
+    set outputs [lmap output [get_pins -of_objects $macro] {
+      expr {[get_property $output direction] eq "output" ? $output : [continue]}}]
+    set launch [register_clock_pins [get_fanin -to [dict get $macro_inputs [get_full_name $macro]] \
+      -flat -startpoints_only]]
+    set capture [register_clock_pins [get_fanout -from $outputs -flat -endpoints_only]]
+    set line "clock_macro [get_full_name $pin]"
+    foreach corner {slow fast} {
+      set time [rise_arrival_ps $pin $corner]
+      append line [format " %s %s (launch %s, capture %s)," $corner [figure $time] \
+        [figure [offset_ps $time $launch $corner]] [figure [offset_ps $time $capture $corner]]]
+    }
+    lappend lines "$line input hold at fast [figure [worst_slack_ps [dict get $macro_inputs [get_full_name $macro]] min fast]]"
+  }
+
+  # CLOCK GATES
+  set macro_gates [lmap gate [macro_clock_gates] {$gate getName}]
+  set gate_setup {}
+  set gate_hold {}
+  foreach gate [clock_gates] {
+    set gate_name [$gate getName]
+    set clock_time [rise_arrival_ps [get_pins $gate_name/CLK] slow]
+    set gated_time [rise_arrival_ps [get_pins $gate_name/GCLK] slow]
+    set delay [expr {$clock_time eq "" || $gated_time eq "" ? "" : $gated_time - $clock_time}]
+    set enable [get_pins $gate_name/ENA]
+    set setup [worst_slack_ps $enable max slow]
+    set hold [worst_slack_ps $enable min fast]
+    if {$setup ne ""} {
+      lappend gate_setup $setup
+      lappend gate_hold $hold
+    }
+    lappend lines [format "clock_gate %s (%s) delay %s slew %s at slow, gating setup %s at slow, hold %s at fast" \
+      $gate_name [expr {$gate_name in $macro_gates ? "macro" : "registers"}] [figure $delay] \
+      [figure [get_property [get_pins $gate_name/GCLK] slew_max]] [figure $setup] [figure $hold]]
+  }
+  if {[llength $gate_setup]} {
+    lappend lines [format "clock_gates_ps %d gates, worst gating setup %.1f at slow, hold %.1f at fast" \
+      [llength [clock_gates]] [tcl::mathfunc::min {*}$gate_setup] [tcl::mathfunc::min {*}$gate_hold]]
+  }
+
+  # CLOCK BUFFERS
+  # Buffers and inverters reached from the clock port through the tree and the gates
+  set counts {}
+  set pending [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+        continue
+      }
+      if {![string match ICG* $master]} {
+        dict incr counts $master
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set sizes [lmap {master count} [lsort -stride 2 -index 0 $counts] {expr {"$count $master"}}]
+  lappend lines [format "clock_buffers %d (%s)" [tcl::mathop::+ 0 {*}[dict values $counts]] [join $sizes ", "]]
+
   set file [open $build_dir/reports/${name}_clock.txt w]
   foreach line $lines {
     puts $line
