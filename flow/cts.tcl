@@ -10,31 +10,48 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# MACRO CLOCK GATES
+# A clock gate whose output clocks only macro pins takes the place of the macro's
+# leaf buffer. Its clock pin leaves the net now, so that the tree builder sees
+# neither the gate nor the macro, and is hung on the register tree once it is built.
+set macro_gates {}
+set gated_nets {}
+foreach gate [macro_clock_gates] {
+  set clock_pin [$gate findITerm CLK]
+  lappend macro_gates [list $gate [[$clock_pin getNet] getName]]
+  lappend gated_nets [[$gate findITerm GCLK] getNet]
+  $clock_pin disconnect
+}
+puts "Clock tree: [llength $macro_gates] macro clock gates set aside"
+
 # MACRO CLOCK PINS
 # The tree builder gives the macros a tree of their own and clocks them well
-# before the registers. Their clock pins leave the net now and are hung on the
-# register tree once it is built.
+# before the registers. Clock pins that no gate drives leave the net now and get
+# a leaf buffer of their own once the tree is built.
 set macro_clock_pins {}
 foreach inst [macro_instances] {
   foreach iterm [$inst getITerms] {
-    if {[string match *clk [[$iterm getMTerm] getName]]} {
-      set net [$iterm getNet]
+    if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ni $gated_nets} {
       lappend macro_clock_pins [list $iterm [$net getName]]
       $iterm disconnect
     }
   }
 }
-puts "Clock tree: [llength $macro_clock_pins] macro clock pins set aside"
+puts "Clock tree: [llength $macro_clock_pins] ungated macro clock pins set aside"
 
 # TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
 # MACROS ON THE REGISTER TREE
-# Each macro gets a leaf buffer of its own, on the parent net of the leaf buffer
-# nearest its clock pins and halfway to them, so that it is clocked with the
-# registers around it. Hung straight on a leaf, the two 25 fF pins slowed that leaf's
-# registers too.
+# Each macro is clocked from the parent net of the leaf buffer nearest its clock
+# pins, halfway to them, so that it is clocked with the registers around it. An
+# ungated macro gets a leaf buffer of its own there. A gated macro has its gates
+# placed there side by side, where the gate delay stands in for that buffer's.
 proc leaf_buffers {net} {
   set leaves {}
   set pending [list $net]
@@ -73,15 +90,38 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set pins_of {}
+# Clock pins and gates of each macro, with the net that they hung on
+set clock_of {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm net_name
-  dict lappend pins_of [list [$iterm getInst] $net_name] $iterm
+  dict lappend clock_of [$iterm getInst] [list pin $iterm $net_name]
 }
+foreach entry $macro_gates {
+  lassign $entry gate net_name
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set macro [$iterm getInst]
+    }
+  }
+  dict lappend clock_of $macro [list gate $gate $net_name]
+}
+
 set clock_master [[ord::get_db] findMaster $clock_buffer]
-dict for {key iterms} $pins_of {
-  lassign $key inst net_name
-  lassign [centre [[lindex $iterms 0] getBBox]] pin_x pin_y
+dict for {macro entries} $clock_of {
+  # Centre of the macro's clock pins
+  set xs {}
+  set ys {}
+  foreach iterm [$macro getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]]} {
+      lassign [centre [$iterm getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set pin_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+  set net_name [lindex $entries 0 2]
   set best NULL
   set best_distance 0
   foreach leaf [leaf_buffers [$block findNet $net_name]] {
@@ -93,22 +133,43 @@ dict for {key iterms} $pins_of {
     }
   }
   if {$best eq "NULL"} {
-    error "no leaf buffer under $net_name for [$inst getName]"
+    error "no leaf buffer under $net_name for [$macro getName]"
   }
-  set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-  set buffer [odb::dbInst_create $block $clock_master $name]
+  set parent [[$best findITerm A] getNet]
   lassign [centre [$best getBBox]] x y
-  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+  set x [expr {($x + $pin_x) / 2}]
+  set y [expr {($y + $pin_y) / 2}]
+
+  set buffer_pins {}
+  set placed {}
+  foreach entry $entries {
+    lassign $entry kind object
+    if {$kind eq "pin"} {
+      lappend buffer_pins $object
+      continue
+    }
+    $object setLocation $x $y
+    $object setPlacementStatus PLACED
+    [$object findITerm CLK] connect $parent
+    set x [expr {$x + [[$object getMaster] getWidth]}]
+    lappend placed [$object getName]
   }
-  puts [format "Clock tree: %s on %s, a peer of %s, %.1f um from its clock pins" [$inst getName] $name \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  if {[llength $buffer_pins]} {
+    set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
+    set buffer [odb::dbInst_create $block $clock_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $buffer_pins {
+      $iterm connect $net
+    }
+    lappend placed $name
+  }
+  puts [format "Clock tree: %s on %s, %.1f um from its clock pins, on the parent net of %s" [$macro getName] \
+    [join $placed ", "] [ord::dbu_to_microns [expr {$best_distance / 2}]] [$best getName]]
 }
 
 # LEGALISATION
