@@ -3,7 +3,7 @@ use_settings clock
 open_checkpoint 3_3_placed.odb
 read_constraints constraints/flow.sdc
 restrict_cells {L}
-unset_dont_use $clock_buffer
+unset_dont_use [lsort -unique [concat $clock_buffer $clock_leaf_buffers $clock_delay_buffers]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Clock wires estimated as M5 (19 ohm/um), not at the platform's 51 ohm/um
@@ -44,8 +44,9 @@ foreach inst [macro_instances] {
 puts "Clock tree: [llength $macro_clock_pins] ungated macro clock pins set aside"
 
 # TREE
+# No dummy loads: they balanced the leaf nets' loads at the cost of 525 inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # MACROS ON THE REGISTER TREE
 # Each macro is clocked from the parent net of the leaf buffer nearest its clock
@@ -170,6 +171,90 @@ dict for {macro entries} $clock_of {
   }
   puts [format "Clock tree: %s on %s, %.1f um from its clock pins, on the parent net of %s" [$macro getName] \
     [join $placed ", "] [ord::dbu_to_microns [expr {$best_distance / 2}]] [$best getName]]
+}
+
+# LEAF BUFFERS
+# The tree builder puts its own buffer at every leaf. Each leaf that clocks
+# registers takes instead the smallest buffer whose slew at the slow corner stays
+# within clock_leaf_slew_ps and whose delay to its registers stays within
+# clock_leaf_delay_ps of the tree buffer's. The registers then keep their arrival
+# against the gated macros, which a faster leaf would clock late by comparison.
+estimate_parasitics -placement
+set db [ord::get_db]
+set tree_master [$db findMaster $clock_buffer]
+
+proc leaf_stage {name sinks} {
+  set delay [get_property [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] delay_max_rise]
+  set wire 0.0
+  foreach sink $sinks {
+    set wire [expr {max($wire, [get_property [get_timing_edges -from [get_pins $name/Y] -to $sink] delay_max_rise])}]
+  }
+  return [list [expr {$delay + $wire}] [get_property [get_pins $name/Y] slew_max]]
+}
+
+set leaf_sizes {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tree_master || [[$inst findITerm Y] getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load_master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![$load_master isBlock]
+        && ![string match ICG* [$load_master getName]]} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [leaf_stage $name $sinks] tree_delay
+  foreach size $clock_leaf_buffers {
+    $inst swapMaster [$db findMaster $size]
+    lassign [leaf_stage $name $sinks] delay slew
+    if {$slew <= $clock_leaf_slew_ps && abs($delay - $tree_delay) <= $clock_leaf_delay_ps} {
+      break
+    }
+  }
+  dict incr leaf_sizes [[$inst getMaster] getName]
+}
+puts "Clock tree: leaf buffers [join [lmap {size count} $leaf_sizes {expr {"$count $size"}}] {, }]"
+
+# TRUNK DELAY BUFFERS
+# The tree builder delays the register tree's trunk (delaybuf_*) to balance it
+# against the gated branches, from its own estimate of a tree with dummy loads and
+# one buffer size. The delay is derived again from the tree as it now stands: each
+# size in clock_delay_buffers is timed on both buffers, and the size with the least
+# skew over the sinks wins, or within clock_skew_tolerance_ps of it the one whose
+# latest sink is earliest.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+set trials {}
+foreach size [expr {[llength $delay_buffers] ? $clock_delay_buffers : {}}] {
+  foreach inst $delay_buffers {
+    $inst swapMaster [$db findMaster $size]
+  }
+  # The timer kept stale arrivals below a swapped trunk buffer until the
+  # parasitics were estimated again
+  estimate_parasitics -placement
+  lassign [sink_spread_ps slow] earliest latest
+  lappend trials [list $size [expr {$latest - $earliest}] $latest]
+  puts [format "Clock tree: delay buffers %s, skew %.1f ps, insertion %.1f ps at the slow corner" $size \
+    [expr {$latest - $earliest}] $latest]
+}
+if {[llength $trials]} {
+  set least_skew [tcl::mathfunc::min {*}[lmap trial $trials {lindex $trial 1}]]
+  set chosen [lindex [lsort -real -index 2 [lmap trial $trials {
+    expr {[lindex $trial 1] <= $least_skew + $clock_skew_tolerance_ps ? $trial : [continue]}}]] 0 0]
+  foreach inst $delay_buffers {
+    $inst swapMaster [$db findMaster $chosen]
+  }
+  puts "Clock tree: [llength $delay_buffers] delay buffers on the trunk, $chosen"
 }
 
 # LEGALISATION
