@@ -255,6 +255,10 @@ test-targets:
 	  grep -q "^FAIL $$item:" $(CHECKS)/test_targets.log \
 	    || { cat $(CHECKS)/test_targets.log; echo "test-targets: no failure reported for $$item"; exit 1; }; \
 	done
+	@# The latest flops sit behind a clock gate whose enable is tied high, and the gate's own pin is no sink
+	@grep -q "^FAIL insertion: .*latest f2/CLK" $(CHECKS)/test_targets.log \
+	  && grep -q "^PASS clock_sinks: 3 clock pins (0 on macros, 2 behind clock gates)" $(CHECKS)/test_targets.log \
+	  || { cat $(CHECKS)/test_targets.log; echo "test-targets: the gated flops were not timed as sinks"; exit 1; }
 	@echo "test-targets: the bad layout fails as expected"
 
 # The IR check's feed points in the sign-off configuration: where the chip's M8

@@ -78,12 +78,34 @@ def check_outline(block, settings):
 # CLOCK TREE
 # Arrivals count from the clock edge at core_clk, through the constraints' port
 # driver, with the derates removed: the figure is the tree's own delay at SS, not
-# the sign-off margin.
+# the sign-off margin. The sinks are the register and macro clock pins, gated ones
+# included. A clock gate's own clock pin is no sink.
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+$")
 CLOCK_TCL = r"""
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, so
+# such a pin is set to an unknown value, as the flow does
+proc time_held_clock_gates {} {
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      foreach name {ENA SE} {
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+          set_logic_dc $pin
+        }
+      }
+    }
+  }
+}
+
 proc sink_arrivals {macros} {
   unset_timing_derate
   sta::worst_slack_cmd max
-  set sinks [all_registers -clock_pins]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
   foreach name $macros {
     foreach pin [get_pins -of_objects [sta::find_instance $name]] {
       if {[get_property $pin is_clock] && [lsearch -exact $sinks $pin] < 0} {
@@ -146,6 +168,7 @@ def read_liberty(design):
 
 def read_timing(design, arguments, block):
     tcl(design, f"read_sdc {tcl_word(arguments.sdc)}")
+    tcl(design, "time_held_clock_gates")
     # Clock nets get parasitics only once their clocks are propagated
     tcl(design, "set_propagated_clock [all_clocks]")
     tcl(design, "source $platform_dir/setRC.tcl")
@@ -167,9 +190,28 @@ def read_timing(design, arguments, block):
     return "estimated from placement"
 
 
+# Sinks reached from each clock gate's output through buffers and inverters
+def gated_sinks(block):
+    found = set()
+    for gate in block.getInsts():
+        if not CLOCK_GATE.match(gate.getMaster().getName()):
+            continue
+        pending = [pin.getNet() for pin in gate.getITerms() if pin.isOutputSignal() and pin.getNet()]
+        while pending:
+            for iterm in pending.pop().getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if re.match(r"(BUF|INV|CKINV|HB)", inst.getMaster().getName()):
+                    pending += [pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal() and pin.getNet()]
+                elif iterm.getMTerm().getSigType() == "CLOCK" and not CLOCK_GATE.match(inst.getMaster().getName()):
+                    found.add(f"{inst.getName()}/{iterm.getMTerm().getName()}".replace("\\", ""))
+    return found
+
+
 def check_clock(design, arguments, block):
-    basis = read_timing(design, arguments, block)
     tcl(design, CLOCK_TCL)
+    basis = read_timing(design, arguments, block)
     macros = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock()]
     found = tcl(design, f"sink_arrivals [list {' '.join(tcl_word(name) for name in macros)}]")
     rows = [re.match(r"(\S+) (\S+) (\S+)$", line) for line in found.splitlines()]
@@ -184,9 +226,11 @@ def check_clock(design, arguments, block):
     arrivals = sorted((1e12 * float(row.group(2)), row.group(1), row.group(3)) for row in rows if row.group(2) != "none")
     macro_names = {name.replace("\\", "") for name in macros}
     macro_pins = sum(1 for row in rows if row.group(1).rsplit("/", 1)[0].replace("\\", "") in macro_names)
+    gated = gated_sinks(block)
+    behind_gates = sum(1 for row in rows if row.group(1).replace("\\", "") in gated)
     check("clock_sinks", not unclocked and arrivals,
-          f"{len(rows)} clock pins ({macro_pins} on macros), {len(unclocked)} without a clock arrival"
-          + (f", first {unclocked[:3]}" if unclocked else ""))
+          f"{len(rows)} clock pins ({macro_pins} on macros, {behind_gates} behind clock gates), "
+          f"{len(unclocked)} without a clock arrival" + (f", first {unclocked[:3]}" if unclocked else ""))
     check("clock_tree", not on_port, f"{len(on_port)} clock pins on the core_clk port net")
     if not arrivals:
         return

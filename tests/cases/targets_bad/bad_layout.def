@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 2160 2160 N DO 660 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 660 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 2700 N DO 660 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 2160 17550 FS DO 660 BY 1 STEP 54 0 ;
-COMPONENTS 17 ;
+COMPONENTS 20 ;
 - f0 SDFHx1_ASAP7_75t_L + PLACED ( 2160 2160 ) N ;
 - f1 SDFHx1_ASAP7_75t_L + PLACED ( 36018 2160 ) N ;
 - f2 SDFHx1_ASAP7_75t_L + PLACED ( 36018 2700 ) N ;
@@ -26,6 +26,9 @@ COMPONENTS 17 ;
 - s3 INVx1_ASAP7_75t_SL + PLACED ( 12150 2700 ) N ;
 - s4 INVx1_ASAP7_75t_SL + PLACED ( 13500 2700 ) N ;
 - s5 INVx1_ASAP7_75t_SL + PLACED ( 14850 2700 ) N ;
+- t0 TIEHIx1_ASAP7_75t_L + PLACED ( 19440 17550 ) FS ;
+- t1 TIELOx1_ASAP7_75t_L + PLACED ( 19656 17550 ) FS ;
+- g0 ICGx1_ASAP7_75t_L + PLACED ( 19980 17550 ) FS ;
 END COMPONENTS
 PINS 21 ;
 - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
@@ -75,8 +78,11 @@ SPECIALNETS 1 ;
 - VDD + USE POWER
   + ROUTED M9 400 + SHAPE STRIPE ( 2160 19000 ) ( 37800 19000 ) ;
 END SPECIALNETS
-NETS 24 ;
-- core_clk ( PIN core_clk ) ( f0 CLK ) ( d0 A ) + USE CLOCK ;
+NETS 27 ;
+- core_clk ( PIN core_clk ) ( f0 CLK ) ( g0 CLK ) + USE CLOCK ;
+- gate_enable ( t0 H ) ( g0 ENA ) ;
+- gate_test ( t1 L ) ( g0 SE ) ;
+- clock_0 ( g0 GCLK ) ( d0 A ) + USE CLOCK ;
 - clock_1 ( d0 Y ) ( d1 A ) + USE CLOCK ;
 - clock_2 ( d1 Y ) ( d2 A ) + USE CLOCK ;
 - clock_3 ( d2 Y ) ( d3 A ) + USE CLOCK ;
