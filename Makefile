@@ -220,10 +220,12 @@ test-ram-writes:
 check-scan: $(BUILD_DIR)/3_3_placed.odb
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
 
-# The scan check must fail on crossed and broken chains and on a flop that does not shift
+# The scan check must fail on crossed and broken chains, on a flop that does not
+# shift and on a clock gate that scan_en does not open
 test-scan: $(BUILD_DIR)/3_3_placed.odb
 	@mkdir -p $(CHECKS)
-	@for case in "crossed:chain 0 ends at scan_out\[1\]" "broken:chain 3 breaks after" "scan_enable:CHAIN 5 FAIL"; do \
+	@for case in "crossed:chain 0 ends at scan_out\[1\]" "broken:chain 3 breaks after" "scan_enable:CHAIN 5 FAIL" \
+	    "gate_test_enable:test enable SE is not driven from scan_en"; do \
 	  edit=$${case%%:*}; log=$(CHECKS)/test_scan_$$edit.log; \
 	  if python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --edit tests/cases/scan_bad/$$edit.edit \
 	      --out $(CHECKS)/scan_bad_$$edit > $$log 2>&1; then \

@@ -28,6 +28,18 @@ if {$side eq "macro"} {
   read_verilog $::env(NETLIST)
   link_design $design_top
   read_spef $::env(SPEF)
+
+  # OpenSTA passes no rising edge through a clock gate whose ENA is tied high, and
+  # the macro pins behind it would drop out of the latency. Such a pin is set to an
+  # unknown value, as the flow and sign-off time it.
+  foreach cell [get_cells *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+      if {[sta::pin_sim_logic_value $enable] eq "1"} {
+        set_logic_dc $enable
+      }
+    }
+  }
 } else {
   read_liberty $::env(MODEL)
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_[dict get $lib_dates INVBUF].lib.gz

@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_(L|SL|R)$")
 FLOP = re.compile(r"(ASYNC_)?(S?DFF|SDF|DH|DL)\w*_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_(L|SL|R)$")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(L|SL|R)$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL|R)\b")
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
@@ -280,6 +281,28 @@ class Design:
                 raise NetlistError(f"chain {k} breaks after {target}: QN is not connected")
 
 
+# CLOCK GATES
+# Every clock gate's test enable comes from scan_en through buffers at most, so that
+# shifting opens every gate
+def check_clock_gates(netlist):
+    buffered = {}
+    for name, (master, pins, _) in netlist.instances.items():
+        if BUFFER.match(master) and len(pins.get("A", [])) == 1 and len(pins.get("Y", [])) == 1:
+            buffered[resolve(netlist, pins["Y"][0])] = resolve(netlist, pins["A"][0])
+    gates = sorted(name for name, (master, _, _) in netlist.instances.items() if CLOCK_GATE.match(master))
+    problems = []
+    for gate in gates:
+        nets = netlist.instances[gate][1].get("SE", [])
+        net = resolve(netlist, nets[0]) if len(nets) == 1 else None
+        seen = set()
+        while net in buffered and net not in seen:
+            seen.add(net)
+            net = buffered[net]
+        if net != resolve(netlist, "scan_en"):
+            problems.append(f"clock gate {gate}: test enable SE is not driven from scan_en")
+    return gates, problems
+
+
 def trace_chains(netlist_path):
     netlist = Netlist(netlist_path)
     for port in ("scan_in", "scan_out", "scan_en", "core_clk"):
@@ -306,7 +329,8 @@ def trace_chains(netlist_path):
 # EDITS
 # An edit file names flops by chain and position in the netlist as traced, so that it
 # holds for any netlist of the design. Lines: "swap_si A I B J" exchanges the scan
-# inputs of two flops, "tie PIN A I VALUE" ties a pin of a flop to 0 or 1.
+# inputs of two flops, "tie PIN A I VALUE" ties a pin of a flop to 0 or 1, and
+# "tie_gate PIN K VALUE" a pin of the K-th clock gate by name.
 def apply_edits(netlist_path, edit_path, edited_path):
     netlist, _, _, chains, problems = trace_chains(netlist_path)
     if problems:
@@ -315,6 +339,9 @@ def apply_edits(netlist_path, edit_path, edited_path):
 
     def flop(chain, position):
         return chains[int(chain)][0][int(position)]
+
+    def gate(index):
+        return sorted(name for name, (master, _, _) in netlist.instances.items() if CLOCK_GATE.match(master))[int(index)]
 
     def span(instance, pin):
         spans = netlist.instances[instance][2]
@@ -333,6 +360,8 @@ def apply_edits(netlist_path, edit_path, edited_path):
             replacements.append((second_span, netlist.text[first_span[0]:first_span[1]]))
         elif words[0] == "tie" and len(words) == 5 and words[4] in ("0", "1"):
             replacements.append((span(flop(words[2], words[3]), words[1]), "1'b" + words[4]))
+        elif words[0] == "tie_gate" and len(words) == 4 and words[3] in ("0", "1"):
+            replacements.append((span(gate(words[2]), words[1]), "1'b" + words[3]))
         else:
             raise NetlistError(f"{edit_path}: cannot read the edit {' '.join(words)!r}")
         print(f"scan: edit {' '.join(words)}")
@@ -448,12 +477,15 @@ def main():
                 problems.append(f"chains are not balanced within {BALANCE} flop: {min(lengths)} to {max(lengths)}")
         if not flops:
             problems.append("no flops found")
+        gates, gate_problems = check_clock_gates(netlist)
+        problems += gate_problems
         for problem in problems:
             print(f"scan: FAIL {problem}")
         if problems:
-            raise NetlistError("the chains do not trace")
+            raise NetlistError("the scan structure does not hold")
         print(f"scan: {len(on_chains)} of {len(flops)} flops on {CHAINS} chains, "
               f"lengths {min(lengths)} to {max(lengths)}")
+        print(f"scan: {len(gates)} clock gates, each with its test enable from scan_en")
 
         # SHIFT
         simulate(netlist, netlist_path, chains, args.out, args.kit)
