@@ -222,10 +222,12 @@ test-ram-writes:
 check-scan: $(BUILD_DIR)/3_3_placed.odb
 	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan
 
-# The scan check must fail on crossed and broken chains and on a flop that does not shift
+# The scan check must fail on crossed and broken chains, on a flop that does not
+# shift and on a clock gate that scan_en does not open
 test-scan: $(BUILD_DIR)/3_3_placed.odb
 	@mkdir -p $(CHECKS)
-	@for case in "crossed:chain 0 ends at scan_out\[1\]" "broken:chain 3 breaks after" "scan_enable:CHAIN 5 FAIL"; do \
+	@for case in "crossed:chain 0 ends at scan_out\[1\]" "broken:chain 3 breaks after" "scan_enable:CHAIN 5 FAIL" \
+	    "gate_test_enable:test enable SE is not driven from scan_en"; do \
 	  edit=$${case%%:*}; log=$(CHECKS)/test_scan_$$edit.log; \
 	  if python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --edit tests/cases/scan_bad/$$edit.edit \
 	      --out $(CHECKS)/scan_bad_$$edit > $$log 2>&1; then \
@@ -257,6 +259,10 @@ test-targets:
 	  grep -q "^FAIL $$item:" $(CHECKS)/test_targets.log \
 	    || { cat $(CHECKS)/test_targets.log; echo "test-targets: no failure reported for $$item"; exit 1; }; \
 	done
+	@# The latest flops sit behind a clock gate whose enable is tied high, and the gate's own pin is no sink
+	@grep -q "^FAIL insertion: .*latest f2/CLK" $(CHECKS)/test_targets.log \
+	  && grep -q "^PASS clock_sinks: 3 clock pins (0 on macros, 2 behind clock gates)" $(CHECKS)/test_targets.log \
+	  || { cat $(CHECKS)/test_targets.log; echo "test-targets: the gated flops were not timed as sinks"; exit 1; }
 	@echo "test-targets: the bad layout fails as expected"
 
 # The IR check's feed points in the sign-off configuration: where the chip's M8
