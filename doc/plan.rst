@@ -363,10 +363,12 @@ block alone to the abutted pair (flat)       none        -1.2 ps
 - The ECO repairs on extracted parasitics. Its margins are the release aims (10 ps of setup at SS and 5 ps
   of hold at FF, in sign-off's terms) plus the largest gaps that we have measured, listed below: 12 ps of
   setup and 8 ps of hold. It runs on every routed database and acts when a slack is under one of those
-  margins or a slew, capacitance or fanout limit is violated. After the repair it routes every signal net again from its
-  guides, since a reroute of the touched nets alone left markers on every database tried
-  (``runs/eco_repair.rst``), and its database is extracted again before the final stage. Sign-off's frozen
-  check holds the ECO to sizes and buffers, with the clock tree, pins and outline of the routed database.
+  margins or a slew, capacitance or fanout limit is violated. After the repair it routes again only the nets
+  that it touched. Every other wire stays, except on the few nets whose wires from the first route meet a pin
+  away from all of its access points: such a wire end stops the router with DRT-1231 when it lies on the edge
+  of a worker's box, so those nets are routed again as well (``runs/eco_repair.rst``). The database is
+  extracted again before the final stage. Sign-off's frozen check holds the ECO to sizes and buffers, with
+  the clock tree, pins and outline of the routed database.
 
 ===============================================  ============  ============  ==============================
 gap (runs)                                       setup         hold          taken into the margin

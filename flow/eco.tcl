@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 # Timing repair on the routed database with its extracted parasitics: setup at
 # the slow corner, hold at the fast one, slew, capacitance and fanout. New and
 # resized cells are legalised with every other cell locked, the touched nets get
-# new guides, and every signal net is routed again from its guides. The stage
-# always runs: with every slack within its margins it says so and passes the
-# database on. Its figures after the reroute come from extract_route.tcl, which
-# the Makefile runs on 5_3_eco.odb.
+# new guides, and only they are routed again, around the wires of the others.
+# The stage always runs: with every slack within its margins it says so and
+# passes the database on. Its figures after the reroute come from
+# extract_route.tcl, which the Makefile runs on 5_3_eco.odb.
 
 # PARASITICS
 # The reference register is chosen on extracted delays, and the parasitics are
@@ -47,7 +47,7 @@ if {$electrical_before > 0} {
   lappend reasons "$electrical_before slew, capacitance or fanout violations"
 }
 
-set counts {added 0 removed 0 resized 0 moved 0 nets_touched 0 nets_rerouted 0 markers 0}
+set counts {added 0 removed 0 resized 0 moved 0 nets_touched 0 nets_off_access 0 nets_rerouted 0 markers 0}
 if {![llength $reasons]} {
   puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, no electrical violation: the routed database passes unchanged" \
     $setup_before $hold_before]
@@ -172,20 +172,78 @@ if {![llength $reasons]} {
   }
 
   # DETAILED ROUTE
-  # Every signal net loses its wires and is routed again from its guides. On the
-  # routed databases of route-01 and route-05, rerouting only the touched nets
-  # left 15 to 36 markers: the router reads the clock root nets' pin ends, which it
-  # had tapered to the default spacing, back under their non-default rule, and it
-  # stopped on a pin without an access point (DRT-1231) that no change came near.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  # A wire of the first route can end, cut square, on the M2 strap of a scan
+  # flop's D, SI or SE pin a few nanometres short of the access point, on the edge
+  # of a router worker's box. A worker whose box begins at that edge takes the end
+  # for the pin, finds none of the pin's access points inside, and stops with
+  # DRT-1231. Every net whose wires meet a pin away from all of its access points
+  # therefore loses them as well.
+  set access {}
+  foreach point [$block getAccessPoints] {
+    set pin [$point getMPin]
+    if {$pin ne "NULL"} {
+      dict set access [[$pin getMaster] getName]/[[$pin getMTerm] getName] [$point getPoint] 1
     }
   }
-  dict set counts nets_rerouted $rerouted
-  puts "ECO: every signal net routed again from its guides ($rerouted with wires)"
+  set decoder [odb::dbWireDecoder]
+  set stray {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Square wire ends and via bottoms, by layer
+    set ends {}
+    set layer ""
+    set point {}
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y extension
+        set point [list $x $y]
+        if {$extension == 0} {
+          lappend ends $layer $x $y
+        }
+      } elseif {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+        set bottom_layer [[$via getBottomLayer] getName]
+        lappend ends $bottom_layer {*}$point
+        set layer [expr {$layer eq $bottom_layer ? [[$via getTopLayer] getName] : $bottom_layer}]
+      }
+    }
+
+    # Ends on a pin that are not at one of its access points
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+      lassign [$inst getLocation] left bottom
+      foreach shape [$iterm getGeometries] {
+        lassign $shape shape_layer rect
+        set shape_layer [$shape_layer getName]
+        foreach {end_layer x y} $ends {
+          if {$end_layer eq $shape_layer && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]
+              && ![dict exists $access $key [list [expr {$x - $left}] [expr {$y - $bottom}]]]} {
+            dict set stray [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+    }
+  }
+  dict for {name pin} $stray {
+    puts "ECO: $name meets $pin away from its access points and is routed again"
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  dict set counts nets_off_access [dict size $stray]
+  dict set counts nets_rerouted [expr {[dict get $counts nets_touched] + [dict size $stray]}]
+
   tee -file $build_dir/logs/eco_droute.log [list detailed_route -output_drc ${prefix}_drc.rpt \
     -droute_end_iter $droute_iterations -verbose 1]
   set markers 0
