@@ -95,7 +95,9 @@ $(eval $(call openroad_stage,route,5_2_route.odb,5_1_grt.odb))
 $(eval $(call openroad_stage,extract_route,5_2_route.spef,5_2_route.odb))
 
 # The ECO's database is extracted in a session of its own, which also reports
-# the ECO's figures after its reroute
+# the ECO's figures after its reroute. The hold pass reads that extraction and
+# rewrites the database only when it adds delay buffers, which are then
+# extracted in turn.
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.key $(BUILD_DIR)/5_2_route.spef
 	@mkdir -p $(LOGS)
 	@echo "eco: 5_2_route.spef -> 5_3_eco.odb, log $(LOGS)/eco.log"
@@ -103,6 +105,13 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.key $(BUILD_DIR)/5_2_route.spef
 	@echo "eco: 5_3_eco.odb -> 5_3_eco.spef, log $(LOGS)/extract_eco.log"
 	@CHECKPOINT=5_3_eco $(OPENROAD) flow/extract_route.tcl > $(LOGS)/extract_eco.log 2>&1 \
 	  || { tail -n 40 $(LOGS)/extract_eco.log; exit 1; }
+	@echo "eco: hold on 5_3_eco.spef, log $(LOGS)/eco_hold.log"
+	@ECO_PASS=hold $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_hold.log 2>&1 || { tail -n 40 $(LOGS)/eco_hold.log; exit 1; }
+	@if [ $@ -nt $(BUILD_DIR)/5_3_eco.spef ]; then \
+	  echo "eco: 5_3_eco.odb -> 5_3_eco.spef after the hold pass, log $(LOGS)/extract_eco_hold.log"; \
+	  ECO_PASS=hold CHECKPOINT=5_3_eco $(OPENROAD) flow/extract_route.tcl > $(LOGS)/extract_eco_hold.log 2>&1 \
+	    || { tail -n 40 $(LOGS)/extract_eco_hold.log; exit 1; }; \
+	fi
 
 $(eval $(call openroad_stage,finish,6_final.odb,5_3_eco.odb))
 $(eval $(call openroad_stage,report_final,reports/6_final_summary.txt,6_final.odb))

@@ -367,8 +367,15 @@ block alone to the abutted pair (flat)       none        -1.2 ps
   that it touched. Every other wire stays, except on the few nets whose wires from the first route meet a pin
   away from all of its access points: such a wire end stops the router with DRT-1231 when it lies on the edge
   of a worker's box, so those nets are routed again as well (``runs/eco_repair.rst``). The database is
-  extracted again before the final stage. Sign-off's frozen check holds the ECO to sizes and buffers, with
-  the clock tree, pins and outline of the routed database.
+  then extracted again.
+- Hold is judged on that extraction. ``repair_timing -hold`` reads the extracted parasitics only until it
+  edits a net, and a net whose trial buffer it takes back is estimated from its global route afterwards. In
+  route-15 and route-17 it read tap 0's gain RAM write enable at 9.2 ps that way, against 3.3 ps extracted,
+  and stopped. A second pass of the ECO therefore reads the extracted ECO database, puts a ``BUFx2`` in front
+  of every load still under the hold margin at either corner (``insert_buffer -load_pins``), up to three on
+  one net and none that takes the load under the setup margin, and routes those nets in the same way. Its
+  database is extracted once more before the final stage. Sign-off's frozen check holds the ECO to sizes and
+  buffers, with the clock tree, pins and outline of the routed database.
 
 ===============================================  ============  ============  ==============================
 gap (runs)                                       setup         hold          taken into the margin

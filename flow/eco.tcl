@@ -1,9 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
 use_settings repair route
-open_checkpoint 5_2_route.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set prefix $build_dir/reports/5_3_eco
-set block [ord::get_db_block]
 
 # ROUTED ECO
 # Timing repair on the routed database with its extracted parasitics: setup at
@@ -13,19 +9,38 @@ set block [ord::get_db_block]
 # The stage always runs: with every slack within its margins it says so and
 # passes the database on. Its figures after the reroute come from
 # extract_route.tcl, which the Makefile runs on 5_3_eco.odb.
+#
+# Hold repair reads the extracted parasitics only until it edits a net: a net
+# whose trial buffer it takes back is estimated from its global route from then
+# on (9.2 ps against 3.3 ps extracted on tap 0's gain RAM write enable in
+# route-15), so it can stop with a load still short. A second pass
+# (ECO_PASS=hold) therefore reads the extraction of this stage's own database,
+# puts delay buffers in front of the loads still under the hold margin, and
+# routes those nets. With nothing to do it leaves the database as it is.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "repair"}]
+if {$pass eq "repair"} {
+  set start 5_2_route
+  set prefix $build_dir/reports/5_3_eco
+} else {
+  set start 5_3_eco
+  set prefix $build_dir/reports/5_3_eco_hold
+}
+open_checkpoint $start.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
 
 # PARASITICS
 # The reference register is chosen on extracted delays, and the parasitics are
 # read again so that the constraints' port loads apply (as in report_final.tcl).
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/$start.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/$start.spef
 }
-report_stage_summary 5_3_eco_before
+report_stage_summary [file tail $prefix]_before
 
 # TRIGGER
 # Any slack under the ECO margins, at either corner, or any electrical violation
@@ -37,21 +52,57 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical_before [regexp -all -line {\(VIOLATED\)} [sta::redirect_string_end]]
 set reasons {}
-if {min($setup_before, $setup_fast) < $eco_setup_margin} {
-  lappend reasons [format "setup %.1f ps, under the %s ps margin" [expr {min($setup_before, $setup_fast)}] $eco_setup_margin]
-}
-if {min($hold_before, $hold_slow) < $eco_hold_margin} {
-  lappend reasons [format "hold %.1f ps, under the %s ps margin" [expr {min($hold_before, $hold_slow)}] $eco_hold_margin]
-}
-if {$electrical_before > 0} {
-  lappend reasons "$electrical_before slew, capacitance or fanout violations"
+if {$pass eq "repair"} {
+  if {min($setup_before, $setup_fast) < $eco_setup_margin} {
+    lappend reasons [format "setup %.1f ps, under the %s ps margin" [expr {min($setup_before, $setup_fast)}] $eco_setup_margin]
+  }
+  if {min($hold_before, $hold_slow) < $eco_hold_margin} {
+    lappend reasons [format "hold %.1f ps, under the %s ps margin" [expr {min($hold_before, $hold_slow)}] $eco_hold_margin]
+  }
+  if {$electrical_before > 0} {
+    lappend reasons "$electrical_before slew, capacitance or fanout violations"
+  }
+} else {
+  # Loads under the hold margin at either corner, by net
+  set short_loads {}
+  set ports {}
+  foreach scene {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $eco_hold_margin] {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      if {[$pin is_top_level_port]} {
+        dict set ports $name [get_property $pin slack_min]
+      } else {
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $short_loads $net_name] || $pin ni [dict get $short_loads $net_name]} {
+          dict lappend short_loads $net_name $pin
+        }
+      }
+    }
+  }
+  dict for {name slack} $ports {
+    puts [format "ECO: output %s has %.1f ps of hold and gets no delay buffer" $name $slack]
+    if {$slack < 0} {
+      error "ECO: hold violated at output $name"
+    }
+  }
+  if {[dict size $short_loads]} {
+    lappend reasons [format "hold %.1f ps on the extracted ECO, under the %s ps margin on the loads of %d nets" \
+      [expr {min($hold_before, $hold_slow)}] $eco_hold_margin [dict size $short_loads]]
+  }
 }
 
 set counts {added 0 removed 0 resized 0 moved 0 nets_touched 0 nets_off_access 0 nets_rerouted 0 markers 0}
 if {![llength $reasons]} {
-  puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, no electrical violation: the routed database passes unchanged" \
-    $setup_before $hold_before]
-  set action "none: every slack within the ECO margins"
+  if {$pass eq "repair"} {
+    puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, no electrical violation: the routed database passes unchanged" \
+      $setup_before $hold_before]
+    set action "none: every slack within the ECO margins"
+  } else {
+    puts [format "ECO: hold %.1f ps at FF on the extracted ECO, within the margin: 5_3_eco.odb stays as it is" $hold_before]
+    set action "none: hold within the ECO margin"
+  }
 } else {
   set action "repair: [join $reasons {; }]"
   puts "ECO: $action"
@@ -74,17 +125,48 @@ if {![llength $reasons]} {
   # Global routing is loaded incrementally from the routed guides, so that the
   # nets touched below get new guides and the others keep theirs.
   global_route -start_incremental
-  restrict_cells {L SL}
-  if {$electrical_before > 0} {
-    repair_design
+  if {$pass eq "repair"} {
+    restrict_cells {L SL}
+    if {$electrical_before > 0} {
+      repair_design
+    }
+    # Sizes only for setup. Buffering and buffer removal rebuild a net from its
+    # global route, which a routed database does not hold in full (RSZ-0074 on a
+    # 79-pin net in route-15).
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+    restrict_cells {L}
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  } else {
+    # DELAY BUFFERS
+    # One buffer at a time in front of a net's short loads, up to three, while
+    # they stay under the hold margin. A buffer that takes the loads under the
+    # setup margin is taken out again. insert_buffer appends a number to the names.
+    restrict_cells {L}
+    set hold_buffer BUFx2_ASAP7_75t_L
+    dict for {net_name loads} $short_loads {
+      for {set count 0} {$count < 3} {incr count} {
+        set hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+        if {$hold >= $eco_hold_margin} {
+          break
+        }
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $hold_buffer -buffer_name eco_hold \
+          -net_name eco_hold_net]
+        set setup [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
+        puts [format "ECO: %s before %d loads of %s: hold %.1f ps, now %.1f ps, setup %.1f ps" [get_full_name $buffer] \
+          [llength $loads] $net_name $hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]] $setup]
+        if {$setup < $eco_setup_margin} {
+          puts "ECO: [get_full_name $buffer] takes setup under the margin and is taken out"
+          remove_buffers $buffer
+          break
+        }
+      }
+      set hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+      if {$hold < 0} {
+        error [format "ECO: hold %.1f ps left on the loads of %s" $hold $net_name]
+      }
+    }
   }
-  # Sizes only for setup. Buffering and buffer removal rebuild a net from its
-  # global route, which a routed database does not hold in full (RSZ-0074 on a
-  # 79-pin net in route-15).
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-  restrict_cells {L}
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
   # LEGALISATION
   # Cells that the repair did not add or resize are locked, so only those move.
@@ -244,7 +326,7 @@ if {![llength $reasons]} {
   dict set counts nets_off_access [dict size $stray]
   dict set counts nets_rerouted [expr {[dict get $counts nets_touched] + [dict size $stray]}]
 
-  tee -file $build_dir/logs/eco_droute.log [list detailed_route -output_drc ${prefix}_drc.rpt \
+  tee -file $build_dir/logs/[file tail $prefix]_droute.log [list detailed_route -output_drc ${prefix}_drc.rpt \
     -droute_end_iter $droute_iterations -verbose 1]
   set markers 0
   if {[file exists ${prefix}_drc.rpt]} {
@@ -257,19 +339,23 @@ if {![llength $reasons]} {
 }
 
 # CHECKPOINT
-write_checkpoint 5_3_eco.odb
+if {$pass eq "repair" || [llength $reasons]} {
+  write_checkpoint 5_3_eco.odb
+}
 
 # REPORT
-# The figures after the reroute are added by the extraction of 5_3_eco.odb.
-set file [open ${prefix}_report.txt w]
-puts $file "action $action"
-puts $file [format "before setup_slow_wns_ps %.1f setup_fast_wns_ps %.1f hold_fast_wns_ps %.1f hold_slow_wns_ps %.1f electrical_violations %d" \
+# The figures after the reroute are added by the extraction of 5_3_eco.odb, and
+# the hold pass's lines begin with hold_.
+set label [expr {$pass eq "repair" ? "" : "hold_"}]
+set file [open $build_dir/reports/5_3_eco_report.txt [expr {$pass eq "repair" ? "w" : "a"}]]
+puts $file "${label}action $action"
+puts $file [format "${label}before setup_slow_wns_ps %.1f setup_fast_wns_ps %.1f hold_fast_wns_ps %.1f hold_slow_wns_ps %.1f electrical_violations %d" \
   $setup_before $setup_fast $hold_before $hold_slow $electrical_before]
 dict for {key value} $counts {
-  puts $file "$key $value"
+  puts $file "$label$key $value"
 }
 close $file
-puts "ECO report: ${prefix}_report.txt"
+puts "ECO report: $build_dir/reports/5_3_eco_report.txt"
 if {[dict get $counts markers] > 0} {
   error "ECO: [dict get $counts markers] router markers after the ECO's detailed route"
 }
