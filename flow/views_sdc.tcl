@@ -12,4 +12,25 @@ read_spef -corner fast $views_dir/dpd_ff.spef
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
-write_sdc -no_timestamp $views_dir/dpd_$mode.sdc
+set path $views_dir/dpd_$mode.sdc
+write_sdc -no_timestamp $path
+
+# DERATE ORDER
+# write_sdc gives the macros' derates once for each corner's copy of their
+# library, in an order that changes from run to run. Those lines are sorted in
+# place, so that two builds write the same file.
+set file [open $path]
+set lines [split [read -nonewline $file] \n]
+close $file
+set pattern {set_timing_derate *get_lib_cells*}
+set derates [lsort [lsearch -all -inline -glob $lines $pattern]]
+set index 0
+set file [open $path w]
+foreach line $lines {
+  if {[string match $pattern $line]} {
+    set line [lindex $derates $index]
+    incr index
+  }
+  puts $file $line
+}
+close $file
