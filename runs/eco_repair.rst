@@ -336,3 +336,168 @@ Not checked
 - Sign-off ran only its routing, frozen and slack checks on eco-09's database. DRC, LVS, antennas and the
   other checks did not run on it.
 - The stage ran on 4 threads only, not on the Makefile's 8.
+
+Routed ECO on route-17's database (runs eco8-01 to eco8-05)
+===========================================================
+
+Release 1.3's ECO routed every signal net again, and its hold repair left +3.3 ps at FF on ``wen_in`` of
+tap 0's gain RAM, under the aim of 5 ps (``runs/release_1_3.rst``). These runs take the stage of eco-09 into
+the flow with main's sizing-only setup repair (commit 19035f4), and add a hold pass that works on the
+extraction of the ECO's own database (commit 13474e3). They ran on 4 threads with OpenROAD 26Q2, in a
+build folder holding a copy of route-17's build up to ``5_2_route.odb`` and ``5_2_route.spef``, with its
+stage keys. Make found every stage before the ECO up to date except the extraction of the routed database,
+whose script had changed. It wrote the same SPEF again, apart from its date line.
+
+=======  =======================================================================  ===========================
+run      what it did                                                              result
+=======  =======================================================================  ===========================
+eco8-01  repair pass of commit 19035f4, ``openroad flow/eco.tcl``                 stopped after hold repair
+eco8-02  ``make eco`` at commit 13474e3: repair pass, extraction, hold pass,      hold +9.1 ps at FF, setup
+         extraction                                                               +14.0 ps at SS, 0 markers
+eco8-03  SDC views of route-17's final database, three times each with the        old and new each repeat,
+         ``views_sdc.tcl`` of 13474e3 and of 533e863                              new equal for any order
+eco8-04  ``make gds`` on eco8-02, then ``signoff run signoff/dpd.toml --only      SIGNOFF PARTIAL, 3 passed
+         routing,slack,frozen``
+eco8-05  the hold pass of 13474e3 again on eco8-02's database                     nothing to do, database
+                                                                                  left as it was
+=======  =======================================================================  ===========================
+
+Eco8-01 stopped with ``Error: eco.tcl, 97 extra characters after close-brace`` 93 seconds in. The script
+was edited for the hold pass while the session was running it, and the error shows that the session read
+part of the edited file. It says nothing about the stage. Eco8-02 ran with the flow left alone until it
+ended.
+
+The repair pass
+---------------
+
+The repair pass did what route-17's ECO did. It swapped one cell on a path of the training engine to SLVT,
+which took the worst setup from +3.9 ps to +14.0 ps at SS by repair's own count (now into
+``u_train.ir_high[15]_reg/D``). Hold repair tried one buffer on ``wen_in`` of tap 0's gain RAM, took it back
+and then read the net at 9.2 ps, as in route-15 and route-17::
+
+  ECO: repair: setup 3.9 ps, under the 12 ps margin; hold 3.3 ps, under the 8 ps margin
+  ECO: 0 cells added, 0 removed, 1 resized, 0 moved; 2 nets touched
+  ECO: net4450 meets u_timebase.accept_delay\[127\]_reg/SE away from its access points and is routed again
+
+Route-17's routed database holds five nets whose wires meet a pin away from its access points, each on the
+SI or SE pin of a scan flop (``_006881_``, ``net5841``, ``net4396``, ``net4450``, ``net4480``). With the two
+touched nets, 7 nets lost their wires, and the detailed route ended with 0 markers after 4 passes. The
+extraction then read +13.9 ps of setup at SS and, as expected, +3.3 ps of hold at FF.
+
+The hold pass
+-------------
+
+The hold pass read that extraction, found one load under the 8 ps margin and put a ``BUFx2`` in front of it.
+Its own estimate was 11.8 ps, and the extraction after its route gave 12.8 ps::
+
+  ECO: repair: hold 3.3 ps on the extracted ECO, under the 8 ps margin on the loads of 1 nets
+  ECO: eco_hold8301 before 1 loads of net6129: hold 3.3 ps, now 11.8 ps, setup 731.5 ps
+  ECO: 1 cells added, 0 removed, 0 resized, 0 moved; 2 nets touched
+  ECO after extraction: setup 14.0 ps at SS, hold 9.1 ps at FF, 0 electrical violations
+
+``net4450`` met its pin away from the access points again, although the repair pass had routed it afresh:
+the router itself leaves such ends, so every pass has to look for them. The worst hold is now a scan path
+into ``dac_i[1]_reg`` (+9.1 ps at FF), which no pass touched.
+
+Figures
+-------
+
+Route-17's ECO ran on 8 threads and eco8-02 on 4, so the router's CPU time compares better than its elapsed
+time. The route times are the router's own, pin access included. Other jobs shared the machine throughout.
+
+===============================  ===================  ==================  ==================
+figure                           route-17's ECO       eco8-02 repair      eco8-02 hold pass
+                                                      pass
+===============================  ===================  ==================  ==================
+threads                          8                    4                   4
+cells added, resized             0, 1                 0, 1                1, 0
+nets touched, off access         2, none looked for   2, 5                2, 1
+nets that lost their wires       59,571 (all)         7                   3
+markers after each pass          16,713, 2,493,       146, 33, 28, 0      54, 11, 11, 1, 1, 0
+                                 1,903, 95, 10, 9,
+                                 9, 0
+router markers at the end        0                    0                   0
+detailed route, elapsed          35.4 min             25.9 min            28.9 min
+detailed route, CPU              4 h 14 min           1 h 38 min          1 h 49 min
+whole session                    37.3 min             28.1 min            31.0 min
+peak memory (router)             24.2 GB              21.3 GB             21.4 GB
+setup WNS at SS after            +14.0 ps             +13.9 ps            +14.0 ps
+hold WNS at FF after             +3.3 ps              +3.3 ps             +9.1 ps
+hold at tap 0's gain RAM         +3.3 ps              +3.3 ps             +12.8 ps
+``wen_in`` at FF
+===============================  ===================  ==================  ==================
+
+``make eco`` took 62.9 minutes in all, with the two extractions (1.6 and 1.5 minutes) and the extraction of
+the routed database, and its largest process peaked at 21,918,824 KB resident (``/usr/bin/time``). The
+figures after each pass come from ``extract_route.tcl`` on the pass's database, with both corners loaded.
+The new buffer sits at (12.798, 77.760) um, beside the RAM's pin edge. Clock insertion at SS reads 313.5 ps and skew 48.8 ps against
+310.9 ps and 47.9 ps after route-17's ECO, which had routed the clock nets again as well. Here they keep
+the wires of the routed database.
+
+Eco8-05 ran the hold pass once more on eco8-02's database. It found every hold at or above the margin, wrote
+no database and appended ``hold_action none`` to the report in 66 s. ``5_3_eco.odb`` kept its checksum,
+and the Makefile's test for a second extraction came out false.
+
+Sign-off
+--------
+
+Eco8-04 ran the final stage and the GDS on eco8-02's database (38 s), then ``signoff run signoff/dpd.toml
+--only routing,slack,frozen --out build/signoff_eco``, which ended SIGNOFF PARTIAL with 3 checks passed in
+439 s:
+
+- slack 36 of 36. Setup +14.0 ps at SS in mode func (``u_train.op_b_real[10]`` to ``u_train.ir_high[15]``),
+  hold +9.1 ps at FF in both modes (``u_train.op_b_real[13]`` to ``dac_i[1]_reg/SI``), setup +4,524.7 ps at
+  SS in mode shift on ``scan_en``. Sign-off times one corner in a session, and its path list gives
+  ``wen_in`` of tap 0's gain RAM +12.8 ps of hold at FF in both modes and +729.5 ps of setup at SS.
+- routing 6 of 6, with no violation, open or short, and nothing above M7.
+- frozen 6 of 6, with 0 changes to logic, ports, clock tree, pins, pin order and outline. Sign-off counted
+  1 cell added, 1 resized and 27 nets rerouted. The passes routed 9 nets again (``net4450`` in both), and the
+  router changed the wires of the others while it worked, as in eco-09.
+
+===============================  ===================  ===================
+figure (sign-off)                route-17             eco8-04
+===============================  ===================  ===================
+setup at SS, func                +14.0 ps             +14.0 ps
+hold at FF, func and shift       +3.3 ps              +9.1 ps
+hold at ``wen_in``, tap 0 RAM    +3.3 ps              +12.8 ps
+setup at SS, shift               +4,526.9 ps          +4,524.7 ps
+===============================  ===================  ===================
+
+Both release aims hold on this database, setup with +14.0 ps against 10 ps at SS and hold with +9.1 ps
+against 5 ps at FF.
+
+Repeatable SDC views (run eco8-03)
+----------------------------------
+
+Route-15 and route-17 wrote the SDC views of one commit with two ``set_timing_derate`` lines of
+``fakeram_256x64`` in other places (``runs/release_1_3.rst``). ``write_sdc`` writes each macro's derates
+once for each corner's copy of its library, and the order of those copies is not fixed. ``views_sdc.tcl``
+now sorts those lines where they stand (commit 533e863). Eco8-03 wrote both views from route-17's final
+database three times with the old script and three times with the new one:
+
+==========================================  ====================================================
+views                                       result
+==========================================  ====================================================
+old script, three runs                      equal to each other and to route-15's views, not to
+                                            route-17's own
+new script, three runs                      equal to each other, and the same lines as the old
+route-15's and route-17's views, put        both equal to the new script's views, func and shift
+through the new script's sorting
+==========================================  ====================================================
+
+The old script happened to repeat itself three times here, so these runs do not show its order changing.
+Route-17 against route-15 does. The new views cannot depend on that order, since every order of the same
+lines sorts to one file.
+
+Not checked
+-----------
+
+- The stage ran on one database and one change, on 4 threads, not on the Makefile's 8. No ``make signoff``
+  was run with it.
+- The hold pass has repaired one load. Its other branches (up to three buffers on a net, a buffer taken out
+  again for setup, a short output port) did not run on a database. The removal was tried once in a scratch
+  session, where ``remove_buffers`` put the net back as it was.
+- Sign-off ran only its routing, slack and frozen checks on eco8-04's database. DRC, LVS, antennas, clocks,
+  electrical and the other checks did not run on it, and no views were written from it.
+- The SDC views were compared as files only. No two builds with the new script were compared by
+  ``make compare-builds``.

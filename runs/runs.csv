@@ -33,3 +33,8 @@ eco-06,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,as eco-05 with every signal
 eco-07,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,reload of route-12 with no change and one router pass on offset -5 (stopped on DRT-1231),2.2,0.0,7.2,-,-,8195.9,59277,-,eco_repair.rst
 eco-08,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,as eco-07 with the six stray nets' wires removed (pass completed),2.2,0.0,7.2,-,-,8195.9,59277,-,eco_repair.rst
 eco-09,RTL of 2ea40b1 (pipeline reset),3,ABC &nf map,new ECO stage on route-12 with margins raised to 10/14 ps (touched and stray nets routed again),11.7,0.0,13.9,0,0,8200.6,59342,-,eco_repair.rst
+eco8-01,RTL of 5727c17 (capture reset),3,ABC &nf map,routed ECO on route-17 with the repair pass of 19035f4 (stopped after hold repair: script edited during the run),3.9,0.0,3.3,-,-,8242.8,59618,-,eco_repair.rst
+eco8-02,RTL of 5727c17 (capture reset),3,ABC &nf map,routed ECO on route-17 by make eco at 13474e3 (changed and stray nets routed again and a hold pass on its own extraction),14.0,0.0,9.1,0,0,8242.9,59619,-,eco_repair.rst
+eco8-03,RTL of 5727c17 (capture reset),3,ABC &nf map,SDC views of route-17 written three times each by the old and new views_sdc.tcl (repeat check),-,-,-,-,-,-,-,-,eco_repair.rst
+eco8-04,RTL of 5727c17 (capture reset),3,ABC &nf map,final stage and GDS of eco8-02 with sign-off routing slack and frozen (SIGNOFF PARTIAL with 3 passed),14.0,0.0,9.1,0,0,8242.9,59619,-,eco_repair.rst
+eco8-05,RTL of 5727c17 (capture reset),3,ABC &nf map,hold pass of 13474e3 again on eco8-02 (nothing to do and database unchanged),14.0,0.0,9.1,-,-,8242.9,59619,-,eco_repair.rst
