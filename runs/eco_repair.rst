@@ -337,7 +337,7 @@ Not checked
   other checks did not run on it.
 - The stage ran on 4 threads only, not on the Makefile's 8.
 
-Routed ECO on route-17's database (runs eco8-01 to eco8-05)
+Routed ECO on route-17's database (runs eco8-01 to eco8-06)
 ===========================================================
 
 Release 1.3's ECO routed every signal net again, and its hold repair left +3.3 ps at FF on ``wen_in`` of
@@ -360,6 +360,8 @@ eco8-04  ``make gds`` on eco8-02, then ``signoff run signoff/dpd.toml --only    
          routing,slack,frozen``
 eco8-05  the hold pass of 13474e3 again on eco8-02's database                     nothing to do, database
                                                                                   left as it was
+eco8-06  the SDC views of eco8-04's final database, built twice at 533e863 into   equal, func and shift
+         two views folders
 =======  =======================================================================  ===========================
 
 Eco8-01 stopped with ``Error: eco.tcl, 97 extra characters after close-brace`` 93 seconds in. The script
@@ -489,6 +491,13 @@ The old script happened to repeat itself three times here, so these runs do not 
 Route-17 against route-15 does. The new views cannot depend on that order, since every order of the same
 lines sorts to one file.
 
+Eco8-06 built the SDC views twice from eco8-04's final database with the Makefile's targets
+(``VIEWS_DIR=build/views_a`` and ``build/views_b``, the SS and FF parasitics of each built afresh). Both
+modes' files were equal byte for byte. Against route-17's views they name another reference register for
+the port delays (``u_inverse.g_stage[4].u_stage.g_trivial.rotate_real[0]_reg/CLK`` for
+``u_inverse.g_stage[1].u_stage.g_exchange.buffer_imag[1][4]_reg/CLK``), since the ECO moved the clock
+arrivals by a picosecond or two and the register nearest the mean arrival is another one.
+
 Not checked
 -----------
 
@@ -499,5 +508,5 @@ Not checked
   session, where ``remove_buffers`` put the net back as it was.
 - Sign-off ran only its routing, slack and frozen checks on eco8-04's database. DRC, LVS, antennas, clocks,
   electrical and the other checks did not run on it, and no views were written from it.
-- The SDC views were compared as files only. No two builds with the new script were compared by
-  ``make compare-builds``.
+- The SDC views were compared as files only, and ``make compare-builds`` was not run on two whole builds
+  with the new script.

@@ -38,3 +38,4 @@ eco8-02,RTL of 5727c17 (capture reset),3,ABC &nf map,routed ECO on route-17 by m
 eco8-03,RTL of 5727c17 (capture reset),3,ABC &nf map,SDC views of route-17 written three times each by the old and new views_sdc.tcl (repeat check),-,-,-,-,-,-,-,-,eco_repair.rst
 eco8-04,RTL of 5727c17 (capture reset),3,ABC &nf map,final stage and GDS of eco8-02 with sign-off routing slack and frozen (SIGNOFF PARTIAL with 3 passed),14.0,0.0,9.1,0,0,8242.9,59619,-,eco_repair.rst
 eco8-05,RTL of 5727c17 (capture reset),3,ABC &nf map,hold pass of 13474e3 again on eco8-02 (nothing to do and database unchanged),14.0,0.0,9.1,-,-,8242.9,59619,-,eco_repair.rst
+eco8-06,RTL of 5727c17 (capture reset),3,ABC &nf map,SDC views of eco8-04 built twice by make with views_sdc.tcl of 533e863 (both modes equal),14.0,0.0,9.1,-,-,8242.9,59619,-,eco_repair.rst
