@@ -168,3 +168,65 @@ Second review
      - The predistorter starts with zero history after every restart, by a valid bit on each delayed
        sample.
      - ``reset`` (non-zero second and third taps).
+
+Power recovery review (release 1.4)
+-----------------------------------
+
+The plan's section on power recovery was read against the kit's Liberty and release 1.3's layout before the
+work of release 1.4 began, with the findings P1 to P6. Each row names the run that covers it; the figures
+are in ``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - ``ICGx1_ASAP7_75t_L`` driving a 25 fF register-file clock pin takes about 151 ps at SS with a 314 ps
+       slew, over the macro's 227 ps limit, and the tree builder adds no buffer to a one-sink net.
+     - serious
+     - Each register-file clock pin has its own ``ICGx5p33DC_ASAP7_75t_L`` in ``dpd_ram_clock_gate``, with a
+       simulation model beside the ``ICGx1`` model.
+     - The gates' delay and output slew at SS in the flow's clock reports of route-18, after the tree
+       and on the final database; sign-off's electrical and slack checks and gate simulation in route-18.
+   * - P2
+     - Skew over every register, gate and macro clock pin took the engine's gate pin and a macro pin, about
+       204 ps against 80 ps, and every new gate adds another early pin.
+     - serious
+     - Insertion delay and skew are taken over the sinks, every register and macro clock pin with the gated
+       ones included and no gate's own clock pin; each gate is judged by its clock-gating setup and hold.
+     - ``make check-targets`` and the flow's clock reports of route-18 (each gate's clock-gating setup
+       and hold); sign-off's slack in route-18.
+   * - P3
+     - The workload is two-thirds idle, so a whole-run figure undercounts the power in traffic and makes busy
+       register groups look idle.
+     - serious
+     - Sign-off's power and IR are windowed to the traffic (``[power] from_ns`` and ``to_ns``), release 1.3
+       was measured over the same window, the target is a saving of 16 mW or more, register groups were
+       chosen over the window, and the whole-run figure is given beside it.
+     - Baseline power8-01 and power8-03 (``runs/power_baseline.rst``); sign-off's power in route-18 over the
+       window and the whole run, and its breakdown over the window.
+   * - P4
+     - The clock stage hangs each macro clock pin under a leaf buffer of its own; behind a gate it finds no
+       leaf buffer, or the gate pins fall into a separate tree and clock early.
+     - minor
+     - The clock stage takes each gate's clock pin off the net before the tree and hangs it where the
+       macro's leaf buffer stood, so the gate takes that buffer's place and delay.
+     - Macro pin arrivals and hold at the RAM inputs at FF, before (base-17, the tree of commit 96617ff)
+       and after (route-18), after the tree; sign-off's hold in route-18.
+   * - P5
+     - "Test enable tied low" disagreed with the scan stage, which moves every ICG's ``SE`` to ``scan_en``;
+       either way the RAMs take random writes while shifting.
+     - minor
+     - ``scan_en`` is every gate's test enable, the scan check requires it, and the integration notes say
+       that the tables are loaded again after a scan test.
+     - ``make check-scan test-scan`` on the final netlist of route-18; ``doc/integration.rst`` (Scan).
+   * - P6
+     - Release 1.3's IR drop was judged at the whole-run average power, below the power in traffic.
+     - minor
+     - The window of P3 applies to IR as well.
+     - Sign-off's ir with the window on release 1.3 (power8-01) and in route-18.

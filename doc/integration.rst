@@ -99,36 +99,35 @@ Scan
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` on the north edge, shifted with ``scan_en`` high at up
 to 100 MHz. Every flop of the block is on a chain. The scan cells have an inverting output, so a chain
-inverts the shifted data when it holds an odd number of inverting stages. In run ``route-15``
+inverts the shifted data when it holds an odd number of inverting stages. In run ``route-18``
 (``scripts/scan_shift.py`` on the final netlist):
 
-=======  ======  ===============
-chain    flops   shifted data
-=======  ======  ===============
-0, 1     816     passed through
-2 to 7   815     inverted
-=======  ======  ===============
+=================  ======  ===============
+chain              flops   shifted data
+=================  ======  ===============
+0, 2               824     passed through
+1, 3 to 7          823     inverted
+=================  ======  ===============
 
-The chain order follows placement and changes with every layout, so these figures hold for that run only.
+The chain order follows the clock tree and changes with every layout, so these figures hold for that run only.
 
 ``scan_en`` is held low in functional operation and changes only in test. Sign-off times it in mode shift
 (100 MHz, 4 ns outside, 0 ps minimum), and the Liberty models carry its setup and hold against the rising
-edge of ``core_clk`` at the pin, taken from that mode. In run ``route-15``:
+edge of ``core_clk`` at the pin, taken from that mode. In run ``route-18`` (the committed views):
 
 ======  ===================  ===================
 corner  setup, rise / fall   hold, rise / fall
 ======  ===================  ===================
-SS      977 / 1,076 ps       168 / 178 ps
-TT      820 / 912 ps         134 / 141 ps
-FF      739 / 829 ps         115 / 122 ps
+SS      250 / 234 ps         1 / 20 ps
+TT      161 / 162 ps         18 / 26 ps
+FF      112 / 117 ps         33 / 36 ps
 ======  ===================  ===================
 
 The chip must change ``scan_en`` at least the setup time before a rising edge of ``core_clk`` at the pin
 and hold it for the hold time after that edge, and should switch it only while the shift clock runs at
-100 MHz or with the clock stopped. The setup is long because the block spreads ``scan_en`` to its 6,522
-scan flops and the clock gate through a chain of large buffers built for slew. In route-15 that chain
-reaches the flop of the worst shift path 1.3 ns after the pin at SS, and at 100 MHz it leaves 4.5 ns of
-slack.
+100 MHz or with the clock stopped. The block spreads ``scan_en`` to its 6,586 scan flops and 14 clock gates
+through a buffer tree of 293 buffers in four levels, sized for 100 ps of slew at SS. In route-18 mode shift
+leaves 5.4 ns of setup slack on it at SS, at the training engine's gate.
 
 Every clock gate, the training engine's and the register files', takes ``scan_en`` as its test enable, so
 while ``scan_en`` is high every register file and training RAM is clocked on every edge and takes the random

@@ -39,3 +39,19 @@ eco8-03,RTL of 5727c17 (capture reset),3,ABC &nf map,SDC views of route-17 writt
 eco8-04,RTL of 5727c17 (capture reset),3,ABC &nf map,final stage and GDS of eco8-02 with sign-off routing slack and frozen (SIGNOFF PARTIAL with 3 passed),14.0,0.0,9.1,0,0,8242.9,59619,-,eco_repair.rst
 eco8-05,RTL of 5727c17 (capture reset),3,ABC &nf map,hold pass of 13474e3 again on eco8-02 (nothing to do and database unchanged),14.0,0.0,9.1,-,-,8242.9,59619,-,eco_repair.rst
 eco8-06,RTL of 5727c17 (capture reset),3,ABC &nf map,SDC views of eco8-04 built twice by make with views_sdc.tcl of 533e863 (both modes equal),14.0,0.0,9.1,-,-,8242.9,59619,-,eco_repair.rst
+power8-01,RTL of 5727c17 (capture reset),3,ABC &nf map,power breakdown of route-17 over the traffic window (sign-off power and ir with the window),-,-,-,-,-,-,-,1.20,power_baseline.rst
+power8-02,RTL of 5727c17 (capture reset),3,ABC &nf map,scratch probe of internal power against clock-pin density on route-17,-,-,-,-,-,-,-,-,power_baseline.rst
+power8-03,RTL of 5727c17 (capture reset),3,ABC &nf map,make power-breakdown at 2843fe4 on route-17 over the traffic window (baseline table),-,-,-,-,-,-,-,-,power_baseline.rst
+power8-04,RTL of 5727c17 (capture reset),3,ABC &nf map,make power-breakdown at 2843fe4 on route-17 over the whole run,-,-,-,-,-,-,-,-,power_baseline.rst
+power8-05,RTL of 5727c17 (capture reset),3,ABC &nf map,make test-power-breakdown at 2843fe4 (six bad inputs fail),-,-,-,-,-,-,-,-,power_baseline.rst
+rtl8-01,RTL of 5727c17 (capture reset),3,-,bench runs with port enable duties of release 1.3 (traffic window and whole run),-,-,-,-,-,-,-,-,release_1_4.rst
+rtl8-05,RTL of 719c5a4 (qualified port enables),3,-,bench runs with the qualified port enable duties and register group enables over the traffic window,-,-,-,-,-,-,-,-,release_1_4.rst
+scan8-01,RTL of 5727c17 (capture reset),3,ABC &nf map,global route with the flow of release 1.3 on 4 threads (databases equal to route-17's),0.6,0.0,15.0,-,-,8242.8,59618,-,scan_order.rst
+scan8-02,RTL of 5727c17 (capture reset),3,ABC &nf map,global route with chains ordered along the clock tree (6fc4cd9),0.0,0.0,15.0,-,-,8106.2,57733,-,scan_order.rst
+scan8-03,RTL of 5727c17 (capture reset),3,ABC &nf map,global route as scan8-02 with the scan enable tree (6939dba),0.0,0.0,15.0,-,-,8081.9,57939,-,scan_order.rst
+int1,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,global route of main at 04b6d5f on 8 threads (integration trial; machine replaced before routing),0.2,0.0,15.0,0,-,-,57512,-,release_1_4.rst
+base-17,RTL of 5727c17 (capture reset),3,ABC &nf map,make cts at 96617ff on 8 threads (release 1.3's tree for the before figures; clock report of the present flow),-,-,-,-,-,-,-,-,release_1_4.rst
+ci-18,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,.ci/run at 9038316 in a fresh clone on 4 threads (ci: 17 passed; 1881 s),-,-,-,-,-,-,-,-,release_1_4.rst
+route-18,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,routed and ECO (release 1.4 build at 9038316; signoff --record SIGNOFF PASS; record and views in 519dd52),18.8,0.0,9.2,0,0,8027.7,57514,0.91,release_1_4.rst
+route-18-whole,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,sign-off power and ir on route-18 over the whole workload run (window taken out in a scratch configuration): 43.35 mW,-,-,-,-,-,-,-,0.58,release_1_4.rst
+route-19,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,make signoff at 519dd52 in a fresh clone (release 1.4 run; not finished in the session),-,-,-,-,-,-,-,-,release_1_4.rst

@@ -8,115 +8,120 @@ a row.
 
 ![routed layout](runs/dpd_routed_small.png)
 
-Figures come from run `route-17`, the release run of 1.3: `make signoff` in a fresh clone of commit 96617ff
-with empty build and home folders, on 8 threads, which ended SIGNOFF PASS with every own check passing and
-make's exit status 0 (`runs/release_1_3.rst`). Commit 96617ff holds the views, the layout picture and the
-sign-off record of route-15, a run of the same sources, and route-17 rebuilt all of them to within sign-off's
-`rebuilt` and `record` checks. `signoff run signoff/dpd.toml --release` on route-17's database at 96617ff
-also ended SIGNOFF PASS. The RTL is that of commit 5727c17, which clears the training engine's capture
-registers at reset. The rest comes from our own checks on the same database. The SRAM macros have a typical
-Liberty only, so every timing figure on a path through them is an estimate with a 10% derate.
+Figures come from run `route-18`: `make gds timing-final views` in a fresh clone of commit 9038316 with
+empty build and home folders, on 8 threads, then `signoff run signoff/dpd.toml --record` on its database,
+which ended SIGNOFF PASS with 29 checks. Commit 519dd52 holds that record, its views and this picture.
+Every own check of `make signoff`, each with its test, passed on route-18 (`runs/release_1_4.rst`). The
+release run itself, one clean `make signoff` in a fresh clone of 519dd52 and `--release` on its database,
+has not run to its end yet (Status). Power is sign-off's at TT over the traffic window of the workload run,
+the 1,365 cycles from the first output sample to the last input sample (the plan, Power figure). The SRAM
+macros have a typical Liberty only, so every timing and power figure that rests on them is an estimate.
 
-| target (specification) | measured in route-17 | source | met |
+| target (specification) | measured in route-18 | source | met |
 |---|---|---|---|
-| core_clk 1.0 GHz, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | +14.0 ps worst slack (func, a multiplier of the training engine) | sign-off slack | yes |
-| hold at FF, 8 ps uncertainty | +3.3 ps (tap 0's gain RAM write enable), both modes | sign-off slack | yes |
-| scan shift at 100 MHz (mode shift), `scan_en` timed | +4,526.9 ps setup (on `scan_en`), +3.3 ps hold | sign-off slack | yes |
-| insertion delay at most 350 ps at SS | 316.5 ps latest clock pin, 280.4 ps mean | `check_targets.py` | yes |
-| skew at most 80 ps | 49.5 ps over 6,536 register and macro clock pins | `check_targets.py` | yes |
-| port budgets: north 500 ps, chain 400 ps, south 650 ps | met, chain constrained at 600 ps, port skew 21.3 ps at SS | sign-off sdc, slack, clocks | yes |
-| four abutted instances, chain at SS setup and FF hold | +362.8 ps setup, +110.1 ps hold on each of 3 hops; +14.0 ps setup, +3.3 ps hold inside | `make check-abutted` | yes |
-| abutted row: chain pins meet, seams keep spacing | 18 pin pairs a seam, nearest foreign shape 0.25 um | `make check-row` | yes |
+| core_clk 1.0 GHz, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | +18.8 ps worst slack (func, a rotator of the inverse transform) | sign-off slack | yes |
+| hold at FF, 8 ps uncertainty | +9.2 ps (the output buffer's read enable into its RAM's `ren_in`), both modes | sign-off slack | yes |
+| scan shift at 100 MHz (mode shift), `scan_en` timed | +5,405.9 ps setup (`scan_en` to the training engine's gate), +9.2 ps hold | sign-off slack | yes |
+| power at TT over the traffic window: 16 mW or more below release 1.3's 77.871 mW (aim 20 mW) | 59.296 mW, 18.575 mW below; the aim is missed by 1.4 mW | sign-off power | yes |
+| power at TT over the whole workload run, given beside it | 43.350 mW (release 1.3: 70.394 mW) | sign-off power, window taken out | - |
+| insertion delay at most 350 ps at SS | 310.3 ps latest clock pin, 279.7 ps mean | `check_targets.py` | yes |
+| skew at most 80 ps over the sinks | 45.5 ps over 6,600 register and macro clock pins, 1,314 of them behind clock gates | `check_targets.py` | yes |
+| port budgets: north 500 ps, chain 400 ps, south 650 ps | met, chain constrained at 600 ps, port skew 14.9 ps | sign-off sdc, slack, clocks | yes |
+| four abutted instances, chain at SS setup and FF hold | +379.2 ps setup, +108.7 ps hold on each of 3 hops; +18.8 ps setup, +9.2 ps hold inside | `make check-abutted` | yes |
+| abutted row: chain pins meet, seams keep spacing | 18 pin pairs a seam, nearest foreign shape 0.294 um | `make check-row` | yes |
 | pins: samples, strobe, clock, ID, scan north; DAC and feedback south; chain west and east | as specified, north and south on M5, west and east on M4 | `check_layout.py` | yes |
 | east pins mirror west pins | 18 of 18 in offset, layer and width, in the database and the LEF | `check_targets.py`, `check_twins.py` | yes |
 | outline: die 21,000 to 21,700 um2, core aspect about 1.5 | die 120.096 x 179.280 um, 21,531 um2; core aspect 1.511 | sign-off goals, `check_layout.py` | yes |
-| utilization 53% | 53.6% | `check_layout.py` | yes |
+| utilization 53% | 52.5% | `check_targets.py` | yes |
 | signals on M1 to M7, nothing on M8 and M9 | no shape on M8, M9, V7 or V8 | `check_targets.py`, sign-off routing | yes |
-| SLVT at most 28% of cells | 1.1% (657 of 59,618) | `check_targets.py` | yes |
-| static IR drop at most 2% per rail, SRAMs at 1.5 mW, fed at the chip's M8 crossings | 1.19% VDD, 0.72% VSS (168 feed points a rail) | sign-off ir | yes |
-| full scan, eight balanced chains | 8 chains of 815 and 816 flops, all 6,522 flops | `scan_shift.py`, `check_targets.py` | yes |
-| clock gate on the training engine | one ICG, enabled by arm, run, chain reads and scan_en | RTL, sign-off structure | yes |
+| SLVT at most 28% of cells | 1.2% (670 of 57,514) | `check_targets.py` | yes |
+| static IR drop at most 2% per rail, SRAMs at 1.5 mW, fed at the chip's M8 crossings, over the traffic window | 0.91% VDD, 0.59% VSS (168 feed points a rail) | sign-off ir | yes |
+| full scan, eight balanced chains | 8 chains of 823 and 824 flops, all 6,586 flops | `scan_shift.py`, `check_targets.py` | yes |
+| hold buffers on scan shift paths: half or fewer of route-08's 2,238 | 227 of 1,731 hold buffers | `make power-breakdown` | yes |
+| clock gates: the training engine, the register files' clock pins | the engine's ICG; one `ICGx5p33DC` on each of the 12 register-file clock pins, enabled by its port's enable; the chain unit's ICG; `scan_en` is every gate's test enable | RTL, sign-off structure, `scan_shift.py` | yes |
 | throughput 0.75 samples per cycle | 0.75 | bench `workload` | yes |
 | latency at most 200 cycles, equal in every instance | 169 in every run, spread 0 | bench, goals | yes |
-| about 52,000 placed cells, eight SRAM macros | 52,903 cells without buffers and ties, 59,618 placed in all, 8 macros | sign-off size | yes |
+| about 52,000 placed cells, eight SRAM macros | 52,908 cells without buffers and ties, 57,514 placed in all, 8 macros | sign-off size | yes |
 | DRC and LVS | 0 markers beyond a stock block's, LVS clean | sign-off drc, lvs | yes |
-| Liberty at SS, TT and FF within 10 ps of the routed macro | every arc, `scan_en`'s included, and the clock latency of both edges within 1.0 ps at every corner | `make check-models` | yes |
+| Liberty at SS, TT and FF within 10 ps of the routed macro | every arc, `scan_en`'s included, and the clock latency of both edges within 1.0 ps at every corner (0 of 1,056 figures a corner beyond 10 ps) | `make check-models` | yes |
 | LEF abstract | built, 18 twin pins match | `make views`, `check_twins.py` | yes |
 
 ## Status
 
-The design is signed off at release 1.3. One `make signoff` from a clean checkout of commit 96617ff (run
-`route-17`) ended SIGNOFF PASS, with `rebuilt` and `record` passing against the committed views and record,
-every own check and its test passing, and make's exit status 0. `--release` on its database passed too.
-The flow repeats itself on 8 threads: route-15 and route-16, two runs of one commit side by side, wrote the
-same database at every stage, and route-17 rebuilt route-15's views. `make signoff` refuses any other thread
-count. What is still open is listed below.
+Release 1.3 (commit 96617ff, run `route-17`) is the last release signed off by one clean `make signoff`
+and `--release`. Release 1.4, the power recovery, is built and signed off on its build run: route-18 at
+commit 9038316 ended SIGNOFF PASS with `--record`, and every own check of `make signoff` and its test
+passed on it. Its release run, `make signoff` in a fresh clone of commit 519dd52 with empty build and home
+folders and then `--release` on that database, takes about four and a half hours on this machine (the flow
+alone took 202 minutes in route-18) and has not run to its end: run `route-19` was started and did not
+finish in the session. Until it ends with SIGNOFF PASS, make's exit status 0 and `--release` passing,
+release 1.4 is a candidate, not a release.
 
-Release 1.3 replaces release 1.2 for five reasons, each with its record:
-- the flow did not repeat itself, since the tree-repair stage's `optimize_mirroring` mirrored a few cells
-  differently in every run. It is no longer run there (`runs/release_1_3.rst`, Repeatability).
-- the training engine wrote a waiting feedback pair to the capture RAM after edge a + 3 of a one-cycle reset,
-  against the interface's Reset section. `make check-ram-writes` fails on the RTL of commit 2ea40b1 and
-  passes on commit 5727c17, which clears the capture registers at reset (`runs/capture_reset.rst`,
-  `runs/capture_reset_fix.rst`).
-- route-12's worst setup path, +2.0 ps from `cfg_in_sop`, passed three hold buffers that hold repair had put
-  on the chain decode that it shares with short paths. Hold repair after the tree now keeps the stage's
-  setup margin, and the worst path from a chain input has +33.4 ps at SS in route-17 (+58.2 ps into
-  `cfg_out_data[9]`).
-- the ECO's margins were below the gaps measured between the flow and sign-off and between two runs. They
-  are now the release aims plus those gaps, 12 ps of setup and 8 ps of hold (the plan, Timing closure).
-- the models read the chain outputs' clock-to-output up to 9.0 ps early, because `write_timing_model`
-  leaves out the wire from the output buffer to the pin. The view scripts now measure the tables on the
-  routed macro, and the models agree with it within 1.0 ps.
+Release 1.4 against release 1.3, each with its record (`runs/release_1_4.rst`):
+- each of the six register files' 12 clock pins is clocked through an `ICGx5p33DC_ASAP7_75t_L` of its own,
+  enabled by that port's enable, with `scan_en` as its test enable. The gates take 40 to 43 ps at SS with
+  62 to 67 ps of slew, and stand where release 1.3's macro leaf buffers stood.
+- the framer writes each RAM word once per sample pair and reads only slots in use; the equalizer's
+  coefficient reads and the output buffer's writes serve only blocks that carry samples; the chain unit's
+  parser and read tracker sit behind a clock gate of their own.
+- the clock tree has no dummy loads and sized leaves: 641 buffers instead of 1,169 cells.
+- the scan chains are ordered along the clock tree, which took the hold buffers on shift paths from 2,260
+  to 227, and `scan_en` has a buffer tree (`runs/scan_order.rst`).
+- the ECO routes only the nets it changed and judges hold on its own extraction (`runs/eco_repair.rst`);
+  the SDC views repeat line for line.
+- sign-off's power and IR are counted over the traffic window. Over that window the power fell from 77.871
+  to 59.296 mW, and over the whole run from 70.394 to 43.350 mW.
 
-Closed:
-- function: twelve bench runs bit-exact against the NumPy model (the `errors` run goes on into the new
-  `capture_reset` case), 99.8% of lines (1000 of 1002) and 99.585% of branches (480 of 482), and in
-  the default draw 28 of 30 mutants and 19 of 20 in control logic caught, with the same three survivors as on
-  release 1.2's RTL. Gate simulation of both netlists from random and all-ones starts, the four-state Icarus
-  run, the training RAM write check and the scan shift of every chain pass.
-- the capture reset: no capture or result RAM write follows edge a + 3 of a reset until the next arm in any
-  bench run (`make check-ram-writes`, which fails on the RTL of commit 2ea40b1 at three edges). The other
-  units were read for a register whose pending work can reach a RAM write or a port after a reset, and none
-  was found (`runs/capture_reset_fix.rst`).
-- equivalence: `rtl` proves every register of the final netlist against the RTL by name, the exchange
-  buffers included; the product registers of the predistorter's and training engine's multipliers rest on
-  random cycles, as sign-off notes.
-- layout: the outline of the specification, utilization 53.6%, setup and hold in both modes at every
-  corner with `scan_en` timed in mode shift, the clock targets, IR at the chip's M8 crossings, DRC and LVS,
-  and our own layout, target, scan, row and four-instance checks.
-- repeatability: two runs of one commit give the same databases, netlists, parasitics, GDS and views stage by
-  stage (`make compare-builds`, `runs/release_1_3.rst`), and `make signoff` is pinned to 8 threads.
-- clock entry: `core_clk` drives one buffer fixed under its pin, and the tree is rooted there
-  (`runs/clock_entry.rst`).
+Closed (on route-18 unless named):
+- function: twelve bench runs bit-exact against the NumPy model, unchanged from release 1.3 and locked;
+  99.805% of lines (1024 of 1026) and 99.594% of branches (491 of 493); in the default draw 28 of 30
+  mutants and 19 of 20 in control logic caught (run ci-18). Gate simulation of both netlists from random and
+  all-ones starts, the four-state Icarus run with the gate cells' models, the training RAM write check and
+  the scan shift of every chain pass.
+- equivalence: `rtl` proves every register of the final netlist against the RTL by name; 541 of 21,034
+  compare points rest on 20,000 random cycles, as sign-off notes.
+- power: 18.575 mW below release 1.3 over the traffic window, lever by lever in `runs/release_1_4.rst`.
+- layout: the outline of the specification, utilization 52.5%, setup and hold in both modes at every
+  corner with `scan_en` timed in mode shift, the clock targets over every register and macro clock pin,
+  IR at the chip's M8 crossings over the window, DRC and LVS, and our own layout, target, scan, row and
+  four-instance checks.
+- hold at FF: +9.2 ps, over the aim of 5 ps. Release 1.3's +3.3 ps on tap 0's gain RAM is gone: the ECO's
+  hold pass reads its own extraction.
 - hand-off: GDS, LEF, Liberty at SS, TT and FF with `scan_en`'s arcs of mode shift, netlist, SPEF and SDC
-  (`make views`). The clock-to-output tables are measured on the routed macro at each of the seven loads, and
-  the model check fails on a model with one setup arc moved 15 ps.
+  (`make views`), the models within 1.0 ps of the routed macro at every corner.
+- CI: `.ci/run` in a fresh clone of 9038316 with empty build and home folders printed
+  `ci: 17 passed, 0 failed` after 1,881 s on 4 threads (run ci-18).
 
 Open:
-- hold at FF is met by +3.3 ps, under our aim of 5 ps, on the write enable of tap 0's gain RAM. The SRAM
-  wants 50 ps of hold, and its clock arrives about 40 ps after the launching register's. The flow's hold
-  repair reads that path with global-route parasitics and found 15 ps, and routing took 12 ps of it. The ECO
-  then tried one hold buffer there and took it back, after which the net's parasitics were estimated from
-  its global route (9.2 ps against 3.3 ps extracted), so it saw nothing left to repair. Sign-off's setup
-  slack of +14.0 ps meets the 10 ps aim.
-- the ECO routes every signal net again after a change, a whole detailed route (about 30 minutes on 8
-  threads in route-15). Scratch runs found the cause of the router's DRT-1231 on a reloaded routed database: a few wires end cut square 3 nm short of every access point of a scan flop's M2 pin strap, on the edge of a router box of a later pass. A stage that also strips those nets' wires routed only the changed nets of route-12's database to 0 markers, but it is not in this release's flow (`runs/release_1_3.rst`, The ECO route).
+- the release run of 1.4 (above). Route-18's flow and route-19's were not compared stage by stage, since
+  route-19 did not finish; release 1.3's repeat runs are the last evidence that the flow repeats itself.
+- the aim of 20 mW below release 1.3 is missed by 1.4 mW. The framer's and the equalizer's read ports stay
+  enabled in every cycle of traffic (2.69 mW each), and the gain tables' and output buffer's ports at the
+  sample rate; the plan (Memories) says why. The idle register groups left on `core_clk` draw about
+  0.87 mW at their clock pins by the breakdown's estimate.
+- the equalizer and the output buffer take their block-use bits on ports (`equalizer_used`,
+  `output_used`) whose default is 1, so that the locked datapath unit bench, which does not drive them,
+  sees every block. A port default is unusual in SystemVerilog, and some tools do not read it.
+- no check of the project guards the port enables themselves: a unit that enabled a port in a cycle whose
+  data is unused would pass every bench and only raise the power. Mutant #12 of the default draw (tap 1's
+  gain RAM `ren_in` held at 1) survives for that reason: its gate is enabled by the same register, so the
+  macro sees an edge only when the enable is high, and in mode func the mutant changes no port. It is an
+  equivalent mutant of the gating logic in function; a test of the enable's duty would catch it, and
+  waits until the bench is unlocked. The other two survivors (#26, #107) are the faults that survived on
+  release 1.3's RTL, renumbered.
+- the ECO took 74 minutes for one resized cell and two hold buffers, since each of its two passes runs the
+  router's first passes over the whole block and the database is extracted three times. Its hold pass's
+  first buffer made the slack on `scan_in_5_chain` worse (+8.0 to +4.7 ps) before a second one mended it;
+  why was not looked into.
+- the chains of the southern half reach their scan ports through wires of up to 184 um, and 185 hold buffers
+  remain on hops between sibling clock leaves (`runs/scan_order.rst`).
 - the committed Liberty models were checked at the loads of the constraints only (4 fF on the chain
-  outputs, 10 fF on `dac_*`), and `check-models` compares no output slew. A scratch run with 0 and 20 fF on
-  the outputs agreed within 0.5 ps on route-12's database; route-17's was not run so.
-- the chain outputs' buffers sit near the chain registers in the west half, so the wire from buffer to pin
-  is up to 91 um (`cfg_out_data[14]`). The hop's setup slack is +362.8 ps; the placement was left as it is.
-- `scan_en` reaches its 6,522 scan flops through a chain of buffers that repair_design built for slew, about
-  1.4 ns from the pin to the farthest flop at SS. Shift and capture at 100 MHz meet it with 4.5 ns to spare,
-  and the models state it, but it is not a balanced tree (`runs/scan_enable.rst`).
-- the tree builder keeps two delay buffers (57 ps at SS) on the register trunk to balance the clock gate's
-  branch; taking them out was not tried.
+  outputs, 10 fF on `dac_*`), and `check-models` compares no output slew.
 - the LEF blocks M1 to M7 over the whole outline and was not tried in a top-level route. The Liberty models
   carry no on-chip variation, and the earliest clock-to-output arcs use `sdf_cond : "earliest"`, which
   readers other than OpenSTA may treat differently.
 - the extra draws of sign-off's mutants (seeds 11 to 16, `runs/mutants.rst`) ran on the RTL of commit
-  2ea40b1 and were not repeated on 5727c17. On that RTL they passed their bars except seed 14, which caught
+  2ea40b1 and were not repeated on 5727c17 or on this release's RTL. On that RTL they passed their bars except seed 14, which caught
   25 of 30 over all modules, one short of 85%. We found no value defined at a port that any survivor below
   changes, and none of them has a proof that meets our rule (a miter with every input free that reports
   `Property proved` and fails on a nearby port-changing mutant):
@@ -137,11 +142,13 @@ Open:
     pipeline only.
   - seed 14 #10, the `reset` net: a port changes only from a power-up state with the engine running and its
     gate closed, which no bench can set; no proof.
-- branch coverage is 99.585% (480 of 482), under 99.6%: the two `default` arms of the twiddle tables in
-  `dpd_fft_stage` cannot be reached.
+- branch coverage is 99.594% (491 of 493): the two `default` arms of the twiddle tables in `dpd_fft_stage`
+  cannot be reached.
 - sign-off's bench cannot hold the RAM write probes (it rejects a `bind` as reaching inside the design), so
   the capture reset rule is checked by our own `make check-ram-writes`, not by sign-off, and no proof shows
   that no other input sequence writes late.
+- the lock check was not applicable in route-18's and ci-18's clones, which sit outside the project's
+  checkout; `signoff lock` passes in the checkout.
 
 ## Hand-off views
 
@@ -161,6 +168,7 @@ Sign-off compares the committed LEF and Liberty with a fresh build (`[[rebuilt]]
 
 | release | commit | run | what it brought |
 |---|---|---|---|
+| 1.4 (candidate) | 519dd52 | `route-18` (build of 9038316 with `--record`); the release run `route-19` has not ended | register-file clock gates, qualified port enables and a chain-unit gate, a clock tree without dummy loads, scan chains ordered along the tree and a `scan_en` tree, an ECO that routes only its changed nets with a hold pass on its own extraction; power over the traffic window 77.871 to 59.296 mW |
 | 1.3 | 96617ff | `route-17` (views and record from `route-15`) | a flow that repeats itself on 8 threads, the training engine's capture registers cleared at reset with a RAM write check, hold repair that keeps setup margin, ECO margins from measured gaps, models measured on the routed macro at each load, one clean `make signoff` to SIGNOFF PASS |
 | 1.2 | 470d299 | `route-12` (views and sign-off at 9bff271) | the training engine's pipeline reset at reset (a bug that the new `errors` run found), twelve bench runs with the cases that catch 11 more mutants, the survivors' record, the power and area breakdown |
 | 1.1 | 5d3aad2 | `route-08` | the clock entry buffer, `scan_en` timed in mode shift and in the flow, models within 10 ps at every corner with `scan_en`'s arcs, a model check that catches its bad model, an ECO stage that routes every net again and a frozen check on it |
@@ -179,8 +187,8 @@ Python 3 with NumPy and pytest, and the OpenROAD flow scripts' ASAP7 platform un
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,099 s from `.ci/run` in a fresh clone of commit 96617ff with empty build and home folders; the commits after it change documents only |
-| `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; outside CI. It runs on 8 threads and refuses any other `THREADS`, since runs repeat exactly only at a fixed count. Route-17 took 8,473 s (141 minutes) with make's exit status 0, on a machine shared with other runs |
+| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,881 s from `.ci/run` in a fresh clone of commit 9038316 with empty build and home folders, on 4 threads beside other runs (run ci-18); commit 519dd52 adds the record, views and picture, and the commits after it change documents only |
+| `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; outside CI. It runs on 8 threads and refuses any other `THREADS`, since runs repeat exactly only at a fixed count. Route-17 (release 1.3) took 8,473 s (141 minutes) with make's exit status 0, on a machine shared with other runs; on this release's flow the build alone took 202 minutes in route-18, with 74 of them in the ECO |
 | `make compare-builds COMPARE_A=... COMPARE_B=...` | compares two build folders stage by stage: each database written out as DEF with its global-route guides, the netlists, parasitics, GDS and views, with dates masked; `make test-compare-builds` shows it failing on a mirrored macro and a changed gate |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each; a stage reruns when the content of its inputs changes (its script, the settings files it names, the constraints) |
 | `make views` | the hand-off views from the final database into `build/views/`; `make views-commit` copies the LEF and Liberty files into `views/` |
