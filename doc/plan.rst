@@ -376,9 +376,13 @@ south edge, since the south budget leaves 350 ps inside the macro.
 
 The clock enters at the north centre and runs down a central trunk, so it reaches the flops on both sides of
 the data path and the inner edges of both macro columns within the 350 ps insertion limit. The tree uses SLVT
-buffers (``BUFx12_ASAP7_75t_SL``), since with LVT buffers the registers' mean arrival alone was 336 ps at SS.
-Each SRAM gets a leaf buffer of its own on the register tree, so that no separate macro tree clocks it early
-(``runs/clock_tree.rst``).
+buffers, since with LVT buffers the registers' mean arrival alone was 336 ps at SS: ``BUFx12_ASAP7_75t_SL`` on
+the trunk and the upper levels, and at each register leaf the smallest buffer whose delay stays within 3 ps of
+it with at most 40 ps of slew at SS (mostly ``BUFx8_ASAP7_75t_SL``). The tree is built without dummy loads,
+and the trunk's two delay buffers are timed again on the finished tree. No separate macro tree clocks an SRAM
+early: each register file's two clock gates stand where a leaf buffer of its own would stand, on the parent
+net of the nearest register leaf and halfway to the macro's clock pins, and the training RAMs keep such a leaf
+buffer behind the engine's gate (``runs/clock_tree.rst``, ``runs/release_1_4.rst``).
 
 The clock pin drives a single entry buffer (``clkbuf_entry``, a ``BUFx12_ASAP7_75t_SL``), which the floorplan
 places in the top row under the pin and fixes there. Every clock load hangs on its output, so the tree builder

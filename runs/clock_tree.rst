@@ -64,3 +64,7 @@ than a register leaf. That helps the setup of writes into the SRAMs and costs ho
 after the tree covers.
 
 The tree has 691 SLVT buffers, three quarters of the design's 907 SLVT cells (1.6% of all cells).
+
+Release 1.4 builds the tree without dummy loads, sizes its register leaves, times the trunk's delay buffers
+again, and puts each register file's clock gates where the macro leaf buffers stood. Its figures before and
+after, from base-17 and route-18, are in ``runs/release_1_4.rst`` (Timing and clock).
