@@ -58,6 +58,8 @@ checks      route-18 with its record's output
 route-18,   sign-off ``--only power,ir`` on route-18     43.35 mW, IR 0.58%
 whole       with the window taken out (a scratch copy
             of ``signoff/dpd.toml``, not committed)
+ci-19       ``.ci/run`` at 519dd52 in a fresh clone      ``ci: 17 passed, 0 failed`` after 1,900 s, lock
+            beside the checkout, 4 threads               check passed, beside route-19
 route-19    519dd52: ``make signoff`` in a fresh clone   started at 17:58 beside route-18's checks; not
             with empty build and home folders            finished in this session (Not checked)
 ==========  ===========================================  =================================================
@@ -292,7 +294,7 @@ Not checked
   route-18 and route-19 were not compared stage by stage. Route-18 ran the same commit's flow, sign-off and
   every own check, but it is the build of commit X, not the clean run of commit Y that the release needs.
 - The lock check was not applicable in route-18's and ci-18's clones, which sit outside the project's
-  checkout. ``signoff lock`` passes in the checkout.
+  checkout. It passed in ci-19's clone beside the checkout, and ``signoff lock`` passes in the checkout.
 - The whole-run figure comes from a scratch copy of ``signoff/dpd.toml`` without the window, run with
   ``--only power,ir``; it is not a committed configuration.
 - Route-17's final database went with the machine, so the routed "before" figures are those of release

@@ -89,8 +89,8 @@ Closed (on route-18 unless named):
   hold pass reads its own extraction.
 - hand-off: GDS, LEF, Liberty at SS, TT and FF with `scan_en`'s arcs of mode shift, netlist, SPEF and SDC
   (`make views`), the models within 1.0 ps of the routed macro at every corner.
-- CI: `.ci/run` in a fresh clone of 9038316 with empty build and home folders printed
-  `ci: 17 passed, 0 failed` after 1,881 s on 4 threads (run ci-18).
+- CI: `.ci/run` in a fresh clone of 519dd52 with empty build and home folders printed
+  `ci: 17 passed, 0 failed` after 1,900 s on 4 threads (run ci-19; ci-18 at 9038316 took 1,881 s).
 
 Open:
 - the release run of 1.4 (above). Route-18's flow and route-19's were not compared stage by stage, since
@@ -148,7 +148,7 @@ Open:
   the capture reset rule is checked by our own `make check-ram-writes`, not by sign-off, and no proof shows
   that no other input sequence writes late.
 - the lock check was not applicable in route-18's and ci-18's clones, which sit outside the project's
-  checkout; `signoff lock` passes in the checkout.
+  checkout; it passed in ci-19's clone beside the checkout, and `signoff lock` passes in the checkout.
 
 ## Hand-off views
 
@@ -187,7 +187,7 @@ Python 3 with NumPy and pytest, and the OpenROAD flow scripts' ASAP7 platform un
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,881 s from `.ci/run` in a fresh clone of commit 9038316 with empty build and home folders, on 4 threads beside other runs (run ci-18); commit 519dd52 adds the record, views and picture, and the commits after it change documents only |
+| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,900 s from `.ci/run` in a fresh clone of commit 519dd52 with empty build and home folders, on 4 threads beside the release run (run ci-19, with the lock check passing); the commits after it change documents only |
 | `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; outside CI. It runs on 8 threads and refuses any other `THREADS`, since runs repeat exactly only at a fixed count. Route-17 (release 1.3) took 8,473 s (141 minutes) with make's exit status 0, on a machine shared with other runs; on this release's flow the build alone took 202 minutes in route-18, with 74 of them in the ECO |
 | `make compare-builds COMPARE_A=... COMPARE_B=...` | compares two build folders stage by stage: each database written out as DEF with its global-route guides, the netlists, parasitics, GDS and views, with dates masked; `make test-compare-builds` shows it failing on a mirrored macro and a changed gate |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each; a stage reruns when the content of its inputs changes (its script, the settings files it names, the constraints) |
