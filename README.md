@@ -93,8 +93,9 @@ Closed (on route-18 unless named):
   `ci: 17 passed, 0 failed` after 1,900 s on 4 threads (run ci-19; ci-18 at 9038316 took 1,881 s).
 
 Open:
-- the release run of 1.4 (above). Route-18's flow and route-19's were not compared stage by stage, since
-  route-19 did not finish; release 1.3's repeat runs are the last evidence that the flow repeats itself.
+- the release run of 1.4 (above). Route-18's and route-19's databases are equal as DEF and guides from the
+  floorplan to global route, and the later stages were not compared, since route-19 did not finish
+  (`runs/release_1_4.rst`, Repeatability).
 - the aim of 20 mW below release 1.3 is missed by 1.4 mW. The framer's and the equalizer's read ports stay
   enabled in every cycle of traffic (2.69 mW each), and the gain tables' and output buffer's ports at the
   sample rate; the plan (Memories) says why. The idle register groups left on `core_clk` draw about
