@@ -269,12 +269,14 @@ With the record run's output as ``SIGNOFF_OUT`` and the final netlist as ``SCAN_
 Repeatability
 -------------
 
-At 19:05, with route-19 in detailed routing, ``scripts/compare_builds.py`` (the script of ``make
-compare-builds``) compared route-18's build folder with route-19's: the synthesis netlist, the placed netlist
-and every stage database from the floorplan to ``5_1_grt.odb`` written out as DEF were equal, and so were the
-global-route guides. The later stages were missing from route-19 and were not compared, so the script
-ended ``FAIL`` on them. ``5_1_grt.odb`` itself differs by 80 bytes between the two runs while its DEF and
-guides are equal; what those bytes hold was not looked into.
+At 19:38, once route-19 had written its routed database, ``scripts/compare_builds.py`` (the script of
+``make compare-builds``) compared route-18's build folder with route-19's: the synthesis netlist, the placed
+netlist and every stage database from the floorplan to ``5_2_route.odb`` written out as DEF were equal, and
+so were the global-route guides of ``5_1_grt.odb`` and ``5_2_route.odb`` and the routed database's SPEF
+(dates masked). The ECO, the final stage, the GDS
+and the views were missing from route-19 and were not compared, so the script ended ``FAIL`` on them.
+``5_1_grt.odb`` itself differs by 80 bytes between the two runs while its DEF and guides are equal; what
+those bytes hold was not looked into. An earlier comparison at 19:05 gave the same up to global route.
 
 Function
 --------
@@ -301,7 +303,7 @@ Not checked
 - The release run of 1.4 did not end. Route-19, ``make signoff`` in a fresh clone of 519dd52 with empty
   build and home folders, was started at 17:58 and needs about four and a half hours on this machine, more
   than the session had left, so neither its SIGNOFF PASS nor ``--release`` on its database is shown, and
-  route-18 and route-19 were compared only up to global route (Repeatability). Route-18 ran the same commit's flow, sign-off and
+  route-18 and route-19 were compared only up to detailed routing (Repeatability). Route-18 ran the same commit's flow, sign-off and
   every own check, but it is the build of commit X, not the clean run of commit Y that the release needs.
 - The lock check was not applicable in route-18's and ci-18's clones, which sit outside the project's
   checkout. It passed in ci-19's clone beside the checkout, and ``signoff lock`` passes in the checkout.

@@ -94,7 +94,7 @@ Closed (on route-18 unless named):
 
 Open:
 - the release run of 1.4 (above). Route-18's and route-19's databases are equal as DEF and guides from the
-  floorplan to global route, and the later stages were not compared, since route-19 did not finish
+  floorplan to detailed routing, and the later stages were not compared, since route-19 did not finish
   (`runs/release_1_4.rst`, Repeatability).
 - the aim of 20 mW below release 1.3 is missed by 1.4 mW. The framer's and the equalizer's read ports stay
   enabled in every cycle of traffic (2.69 mW each), and the gain tables' and output buffer's ports at the
