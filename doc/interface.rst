@@ -100,8 +100,10 @@ samples its last slots are never sent, and the next block's window starts again 
 Feedback
 --------
 
-``fb_valid``, ``fb_i`` and ``fb_q`` are accepted outside reset and used only by the training capture. The
-feedback needs no particular rate or phase.
+``fb_valid``, ``fb_i`` and ``fb_q`` are accepted outside reset and used only by the training capture, which
+takes feedback samples as they come, at any rate or phase. The lag search and the sums pair captured feedback
+sample n with captured output sample n, so the lag and the sums are meaningful only when the feedback carries
+one sample for each DAC sample.
 
 Configuration chain
 -------------------
@@ -152,7 +154,7 @@ exist. A read with a length below 6 is dropped and counted, and no instance answ
 outside any packet counts as one dropped packet in every instance. A packet that is not addressed to an
 instance has no effect there. Packets with opcode 0, 6 or 7 are framed by their length like the others and
 are never counted as dropped. A table write that names a table or index that does not exist counts as a
-dropped packet, also while a swap is pending.
+dropped packet, also while a swap is pending, and sets ``packet_drop`` only, not ``write_drop``.
 
 Swap and capture arm
 ^^^^^^^^^^^^^^^^^^^^
@@ -176,8 +178,9 @@ results are written. An arm whose last word is sampled while the engine is busy 
 arm-dropped error bit. If the arm is latched at boundary B, the engine captures the first 256 output samples
 sampled by the DAC at edge B + L or later, and the first 256 feedback samples sampled at edge
 B + L + ``FB_DELAY`` or later. It then finds the lag and accumulates the sums (see the plan), which takes at
-most 32,000 cycles after both captures are complete. ``FB_DELAY`` is taken at the latching boundary. The results-valid status bit is cleared by the arm and
-set when the results are written.
+most 32,000 cycles after both captures are complete. ``FB_DELAY`` is taken at the latching boundary; a
+register write of ``FB_DELAY`` whose last word is sampled at that boundary's edge is taken by that capture. The
+results-valid status bit is cleared by the arm and set when the results are written.
 
 Register write
 ^^^^^^^^^^^^^^
@@ -185,7 +188,8 @@ Register write
 =========  ===============  ========================================================================
 address    name             effect
 =========  ===============  ========================================================================
-0x010      ``FB_DELAY``     bits 7:0: feedback capture delay in cycles (reset 0)
+0x010      ``FB_DELAY``     bits 7:0: feedback capture delay in cycles (reset 0); bits 15:8 are
+                            ignored and read as 0
 0x011      ``ERROR_CLEAR``  each bit written as 1 clears the matching ``ERROR`` bit; bit 5 also clears
                             ``DROP_COUNT``
 =========  ===============  ========================================================================
@@ -214,8 +218,10 @@ address        content
 =============  =====================================================================================
 0x000          ``STATUS``
 0x001          ``ERROR``, sticky error bits
-0x002          ``DROP_COUNT``, dropped packets, bits 7:0, saturating at 255
-0x003          ``LAG``, the lag found by the last training run, -16 to 16, sign-extended
+0x002          ``DROP_COUNT``, dropped packets, bits 7:0, saturating at 255; it counts only the packets
+               dropped as described under Configuration chain, those that set ``packet_drop``
+0x003          ``LAG``, the lag found by the last training run, -16 to 16, sign-extended; it takes a
+               run's value when that run's results are written (with ``train_done``)
 0x004          ``INFO``, bits 11:8 ``MEM_TAPS``, bits 1:0 ``inst_id``
 0x010          ``FB_DELAY``
 0x400 + 2s     captured output sample s (0 to 255), real part, sign-extended to 16 bits
@@ -242,7 +248,8 @@ bit   name              meaning
 1     ``swap_pending``  a swap is latched or waiting for its boundary
 2     ``train_busy``    the training engine is armed or running
 3     ``train_done``    results valid: a run has completed since the last arm
-4     ``aligned``       the timebase runs
+4     ``aligned``       the timebase runs, set one edge after the first
+                        strobe's edge
 ====  ================  =====================================================
 
 ``ERROR`` (sticky, cleared by ``ERROR_CLEAR`` and by reset). Each bit is set, and ``DROP_COUNT`` advances,
@@ -291,7 +298,7 @@ cycles after the port. Let ``rst_n`` be sampled low first at edge a and high aga
   broken at this instance while it is in reset. After edge b + 3, ``cfg_out_*`` follows ``cfg_in_*`` sampled
   at edge b + 3, and ``dac_valid`` stays low until the first output of a sample accepted after the reset.
 - Transfers sampled up to edge a + 2 enter the pipeline but are discarded by the reset: no output follows
-  from them, and a packet that has not ended by edge a + 2 is not applied.
+  from them after edge a + 2, and a packet that has not ended by edge a + 2 is not applied.
 - Reset returns the timebase to idle, set 0 as the active set in both units, no swap pending, the engine idle
   with ``train_done`` low, ``FB_DELAY`` and ``LAG`` at 0, and ``ERROR`` and ``DROP_COUNT`` at 0. The RAM contents
   are kept, and so the tables survive a reset.
