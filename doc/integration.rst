@@ -3,6 +3,10 @@ Integration notes
 
 The chip places four ``dpd`` instances in a row, abutted west to east, one per power amplifier. These notes
 list what the chip must provide and what it can rely on. Every figure here names the run that produced it.
+The committed views (``views/``) were written by run ``route-18``; the release run ``route-19`` built the same
+commit from an empty build folder and wrote the same LEF and Liberty files byte for byte, and its sign-off
+and own checks gave route-18's recorded figures. Figures that route-18's records do not hold were measured on
+route-19's build.
 
 Placement and abutment
 ----------------------
@@ -21,20 +25,23 @@ Clock, strobe and reset
 - ``core_clk`` enters at the north centre, where it drives one buffer (``clkbuf_entry``) placed under the
   pin, so the pin carries 1.4 fF of its own. The chip balances the four instances' clock pins, so that
   each instance's own insertion delay is the only difference between them. The Liberty models state that
-  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner. In run ``route-15``,
-  measured from the clock edge through the constraints' port driver (``make check-models``):
+  delay as the minimum and maximum clock tree path of ``core_clk`` at each corner, from the pin. The
+  committed views state, rise min / max: SS 239.27 / 290.68 ps, TT 185.63 / 224.76 ps, FF 155.70 /
+  189.74 ps. In run ``route-19``, measured from the clock edge through the constraints' port driver, which
+  adds about 19 ps at SS (``make check-models``):
 
   ======  ==========================  ==========================  ==========================
   corner  model, rise min / max       routed macro, rise          model - macro, both edges
   ======  ==========================  ==========================  ==========================
-  SS      259.6 / 315.6 ps            258.6 / 316.5 ps            -0.9 to +1.0 ps
-  TT      194.6 / 244.4 ps            194.0 / 245.2 ps            -0.8 to +0.6 ps
-  FF      158.7 / 206.5 ps            158.3 / 207.3 ps            -0.8 to +0.4 ps
+  SS      258.3 / 309.7 ps            257.4 / 310.3 ps            -0.6 to +1.0 ps
+  TT      197.9 / 237.0 ps            197.3 / 237.4 ps            -0.4 to +0.6 ps
+  FF      164.3 / 198.3 ps            163.9 / 198.6 ps            -0.3 to +0.4 ps
   ======  ==========================  ==========================  ==========================
 
-  The maximum lands on an SRAM clock pin, whose Liberty is typical only, so it is an estimate at every
-  corner. The latest register or macro clock pin was reached after 316.5 ps at SS with 49.5 ps of skew
-  (``scripts/check_targets.py``), against the specification's 350 ps and 80 ps.
+  The maximum lands on an SRAM clock pin (``u_outbuf.u_ram.u_macro/wclk``), whose Liberty is typical only,
+  so it is an estimate at every corner. The latest register or macro clock pin was reached after 310.3 ps at
+  SS with 45.5 ps of skew (``scripts/check_targets.py``, route-18 and route-19 alike), against the
+  specification's 350 ps and 80 ps.
 - ``blk_strobe`` must reach all four instances in the same cycle, since the latency and the set switching are
   counted from it. It is a one-cycle pulse every 32 cycles.
 - ``rst_n`` is synchronous. To keep the four chains aligned for MIMO, release it in the same cycle at all four
@@ -51,23 +58,25 @@ constrained with 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, which keeps e
 
 ``make check-abutted`` times a row of four copies of the routed netlist, ``inst_id`` strapped 0 to 3 from
 the west, each copy with its own SPEF and clock port and the row's own nets in a SPEF of their own, at SS
-for setup and at FF for hold, one corner a session. In run ``route-15``:
+for setup and at FF for hold, one corner a session. In run ``route-19`` (route-18 gave the same slacks):
 
 =======================  ==================  ==================
 hop                      setup at SS         hold at FF
 =======================  ==================  ==================
-0 to 1, 1 to 2, 2 to 3   +362.8 ps           +110.1 ps
-inside the instances     +14.0 ps            +3.3 ps
+0 to 1, 1 to 2, 2 to 3   +379.2 ps           +108.7 ps
+inside the instances     +18.8 ps            +9.2 ps
 =======================  ==================  ==================
 
-The worst setup path of a hop runs from ``cfg_out_sop`` of one instance to ``cfg_out_data[8]`` of the next,
-and the worst hold path from ``cfg_out_data[8]`` to ``cfg_out_data[8]``. Inside the instances the worst setup
-path lies in the training engine (``u_train.op_b_real[10]`` to ``u_train.ir_high[15]``), and the worst hold
-path is the write enable of tap 0's gain RAM (``u_predistorter.g_tap[0].u_tap.gain_write_enable`` to
-``wen_in`` of its macro). That hold slack rests on the SRAM's typical Liberty, so it is an estimate. The row
+The worst setup path of a hop runs from ``cfg_out_sop`` of one instance to ``cfg_out_data[5]`` of the next,
+and the worst hold path from ``cfg_out_data[7]`` to ``cfg_out_data[7]``. Inside the instances the worst setup
+path lies in the inverse transform (``u_inverse.g_stage[2].u_stage.g_rotator.partial_carry[5]`` to
+``u_inverse.g_stage[2].u_stage.pe_imag[12]``), and the worst hold path is the output buffer's read enable
+(``u_outbuf.read_enable`` to ``ren_in`` of its macro). That hold slack rests on the SRAM's typical Liberty, so
+it is an estimate. The row
 assumes balanced clock pins, so each instance's tree carries the full 5% derate and no common path is
-credited. ``make check-row`` places four copies at the die pitch (120.096 um) and found every chain pin
-meeting its twin (18 a seam) and no shapes of different nets across a seam closer than 0.25 um.
+credited. ``make check-row`` places four copies at the die pitch (120.096 um); in route-19 it found every
+chain pin meeting its twin (18 a seam) and no shapes of different nets across a seam closer than 0.294 um
+(M4).
 
 Power
 -----
@@ -90,9 +99,9 @@ connection         a via stack at every crossing with an M7 strap of the same ra
 Sign-off feeds the static IR check at those crossings and nowhere else (``scripts/power_sources.py`` writes
 them into the sign-off configuration from the block's M7 straps and ``flow/settings/chip.tcl``). The block's
 own drop budget is 2% per rail with each SRAM taken as 1.5 mW; the chip's grid adds its own drop on top of it.
-In run ``route-15``, fed at these crossings (168 for each rail) with the workload's 70.4 mW at TT, sign-off's
-ir check read 1.19% (8.3 mV) on VDD at the framer RAM in the north-west corner and 0.72% (5.0 mV) on VSS at
-the output RAM in the north-east corner.
+In run ``route-19``, fed at these crossings (168 for each rail) with the workload's 59.3 mW at TT over the
+traffic window, sign-off's ir check read 0.91% (6.37 mV) on VDD at the framer RAM in the north-west corner and
+0.59% (4.10 mV) on VSS at the output RAM in the north-east corner; route-18's record holds the same drops.
 
 Scan
 ----
@@ -169,6 +178,6 @@ may treat that condition differently. One set of arcs serves both modes, and the
 
 The clock-to-output tables are measured on the routed macro with each load on the pin. They hold the wire
 from each output's buffer to its pin, and the output pins state no capacitance of their own, so a table's
-load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-15 the
-buffer of ``cfg_out_data[14]`` stands 88 um from its east pin (21.9 fF), and the transition at the pin is
-about 131 ps at FF with 4 fF on it.
+load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-19 the
+buffer of ``cfg_out_data[14]`` (``output79``, BUFx2) stands 91 um from its east pin, its wire carries 11.1 fF
+at FF, and the transition at the pin is about 64 ps rising and 60 ps falling at FF with 4 fF on it.
