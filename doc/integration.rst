@@ -3,10 +3,10 @@ Integration notes
 
 The chip places four ``dpd`` instances in a row, abutted west to east, one per power amplifier. These notes
 list what the chip must provide and what it can rely on. Every figure here names the run that produced it.
-The committed views (``views/``) were written by run ``route-18``; the release run ``route-19`` built the same
+The committed views (``views/``) were written by run ``route-18``; the release run ``route-20`` built the same
 commit from an empty build folder and wrote the same LEF and Liberty files byte for byte, and its sign-off
 and own checks gave route-18's recorded figures. Figures that route-18's records do not hold were measured on
-route-19's build.
+route-20's build.
 
 Placement and abutment
 ----------------------
@@ -27,7 +27,7 @@ Clock, strobe and reset
   each instance's own insertion delay is the only difference between them. The Liberty models state that
   delay as the minimum and maximum clock tree path of ``core_clk`` at each corner, from the pin. The
   committed views state, rise min / max: SS 239.27 / 290.68 ps, TT 185.63 / 224.76 ps, FF 155.70 /
-  189.74 ps. In run ``route-19``, measured from the clock edge through the constraints' port driver, which
+  189.74 ps. In run ``route-20``, measured from the clock edge through the constraints' port driver, which
   adds about 19 ps at SS (``make check-models``):
 
   ======  ==========================  ==========================  ==========================
@@ -40,7 +40,7 @@ Clock, strobe and reset
 
   The maximum lands on an SRAM clock pin (``u_outbuf.u_ram.u_macro/wclk``), whose Liberty is typical only,
   so it is an estimate at every corner. The latest register or macro clock pin was reached after 310.3 ps at
-  SS with 45.5 ps of skew (``scripts/check_targets.py``, route-18 and route-19 alike), against the
+  SS with 45.5 ps of skew (``scripts/check_targets.py``, route-18 and route-20 alike), against the
   specification's 350 ps and 80 ps.
 - ``blk_strobe`` must reach all four instances in the same cycle, since the latency and the set switching are
   counted from it. It is a one-cycle pulse every 32 cycles.
@@ -58,7 +58,7 @@ constrained with 600 ps outside on ``cfg_in_*`` and ``cfg_out_*``, which keeps e
 
 ``make check-abutted`` times a row of four copies of the routed netlist, ``inst_id`` strapped 0 to 3 from
 the west, each copy with its own SPEF and clock port and the row's own nets in a SPEF of their own, at SS
-for setup and at FF for hold, one corner a session. In run ``route-19`` (route-18 gave the same slacks):
+for setup and at FF for hold, one corner a session. In run ``route-20`` (route-18 gave the same slacks):
 
 =======================  ==================  ==================
 hop                      setup at SS         hold at FF
@@ -74,7 +74,7 @@ path lies in the inverse transform (``u_inverse.g_stage[2].u_stage.g_rotator.par
 (``u_outbuf.read_enable`` to ``ren_in`` of its macro). That hold slack rests on the SRAM's typical Liberty, so
 it is an estimate. The row
 assumes balanced clock pins, so each instance's tree carries the full 5% derate and no common path is
-credited. ``make check-row`` places four copies at the die pitch (120.096 um); in route-19 it found every
+credited. ``make check-row`` places four copies at the die pitch (120.096 um); in route-20 it found every
 chain pin meeting its twin (18 a seam) and no shapes of different nets across a seam closer than 0.294 um
 (M4).
 
@@ -99,7 +99,7 @@ connection         a via stack at every crossing with an M7 strap of the same ra
 Sign-off feeds the static IR check at those crossings and nowhere else (``scripts/power_sources.py`` writes
 them into the sign-off configuration from the block's M7 straps and ``flow/settings/chip.tcl``). The block's
 own drop budget is 2% per rail with each SRAM taken as 1.5 mW; the chip's grid adds its own drop on top of it.
-In run ``route-19``, fed at these crossings (168 for each rail) with the workload's 59.3 mW at TT over the
+In run ``route-20``, fed at these crossings (168 for each rail) with the workload's 59.3 mW at TT over the
 traffic window, sign-off's ir check read 0.91% (6.37 mV) on VDD at the framer RAM in the north-west corner and
 0.59% (4.10 mV) on VSS at the output RAM in the north-east corner; route-18's record holds the same drops.
 
@@ -178,6 +178,6 @@ may treat that condition differently. One set of arcs serves both modes, and the
 
 The clock-to-output tables are measured on the routed macro with each load on the pin. They hold the wire
 from each output's buffer to its pin, and the output pins state no capacitance of their own, so a table's
-load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-19 the
+load is the chip's load on the pin. Some chain outputs have long wires inside the block. In route-20 the
 buffer of ``cfg_out_data[14]`` (``output79``, BUFx2) stands 91 um from its east pin, its wire carries 11.1 fF
 at FF, and the transition at the pin is about 64 ps rising and 60 ps falling at FF with 4 fF on it.

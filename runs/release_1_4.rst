@@ -1,4 +1,4 @@
-Release 1.4: power recovery (runs route-18 and route-19)
+Release 1.4: power recovery (runs route-18 and route-20)
 ========================================================
 
 Release 1.4 lowers the macro's power on release 1.3's outline, pins, function and timing targets. It is
@@ -60,8 +60,14 @@ whole       with the window taken out (a scratch copy
             of ``signoff/dpd.toml``, not committed)
 ci-19       ``.ci/run`` at 519dd52 in a fresh clone      ``ci: 17 passed, 0 failed`` after 1,900 s, lock
             beside the checkout, 4 threads               check passed, beside route-19
-route-19    519dd52: ``make signoff`` in a fresh clone   started at 17:58 beside route-18's checks; not
-            with empty build and home folders            finished in this session (Not checked)
+route-19    519dd52: ``make signoff`` in a fresh clone   started at 17:58 beside route-18's checks; ended
+            with empty build and home folders            with its session before the ECO had finished
+route-20    519dd52: ``make signoff`` in a fresh clone   the release run: SIGNOFF PASS (31 passed, antenna,
+            beside the checkout, empty build and home    levels and faults not applicable), every own check
+            folders, 8 threads, then ``signoff run       and its test passed, make's exit status 0 after
+            signoff/dpd.toml --release`` on its          7,843 s (route 30 and ECO 39 minutes), peak 30 GB;
+            database                                     ``--release`` SIGNOFF PASS in 13 minutes
+                                                         (``runs/route-20_release.txt``)
 ==========  ===========================================  =================================================
 
 The records of runs rtl8-02 to rtl8-04 and rtl8-06 to rtl8-10 and of the clock tree's trial runs were lost
@@ -277,6 +283,16 @@ so were the global-route guides of ``5_1_grt.odb`` and ``5_2_route.odb`` and the
 and the views were missing from route-19 and were not compared, so the script ended ``FAIL`` on them.
 ``5_1_grt.odb`` itself differs by 80 bytes between the two runs while its DEF and guides are equal; what
 those bytes hold was not looked into. An earlier comparison at 19:05 gave the same up to global route.
+Route-19 then ended with its session.
+
+Route-20, the release run, was made on another machine, after route-18's build folder had gone with its own,
+so ``compare_builds.py`` could not compare the two. What was compared: sign-off's ``rebuilt`` check found
+route-20's LEF and its three Liberty files equal to the committed ones from route-18 (0 entries differ, and
+``cmp`` found them equal byte for byte), and its ``record`` check found each of the 17 figures of
+``runs/signoff.csv`` measured again at the recorded value, setup and hold slack, power and cell area among
+them. Every own check printed route-18's figures (insertion 310.3 ps, skew 45.5 ps, hops +379.2 and
++108.7 ps, models within 1.0 ps, chains of 823 and 824 flops, power breakdown 59.30 mW). The databases, the
+GDS and the SPEF of the two runs were not compared.
 
 Function
 --------
@@ -300,13 +316,11 @@ draw, renumbered.
 Not checked
 -----------
 
-- The release run of 1.4 did not end. Route-19, ``make signoff`` in a fresh clone of 519dd52 with empty
-  build and home folders, was started at 17:58 and needs about four and a half hours on this machine, more
-  than the session had left, so neither its SIGNOFF PASS nor ``--release`` on its database is shown, and
-  route-18 and route-19 were compared only up to detailed routing (Repeatability). Route-18 ran the same commit's flow, sign-off and
-  every own check, but it is the build of commit X, not the clean run of commit Y that the release needs.
+- Route-18 and route-20 were not compared database by database (Repeatability); route-18 and route-19
+  were compared up to detailed routing only.
 - The lock check was not applicable in route-18's and ci-18's clones, which sit outside the project's
-  checkout. It passed in ci-19's clone beside the checkout, and ``signoff lock`` passes in the checkout.
+  checkout. It passed in ci-19's and route-20's clones beside the checkout, and ``signoff lock`` passes in the
+  checkout.
 - The whole-run figure comes from a scratch copy of ``signoff/dpd.toml`` without the window, run with
   ``--only power,ir``; it is not a committed configuration.
 - Route-17's final database went with the machine, so the routed "before" figures are those of release

@@ -54,5 +54,6 @@ base-17,RTL of 5727c17 (capture reset),3,ABC &nf map,make cts at 96617ff on 8 th
 ci-18,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,.ci/run at 9038316 in a fresh clone on 4 threads (ci: 17 passed; 1881 s),-,-,-,-,-,-,-,-,release_1_4.rst
 route-18,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,routed and ECO (release 1.4 build at 9038316; signoff --record SIGNOFF PASS; record and views in 519dd52),18.8,0.0,9.2,0,0,8027.7,57514,0.91,release_1_4.rst
 route-18-whole,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,sign-off power and ir on route-18 over the whole workload run (window taken out in a scratch configuration): 43.35 mW,-,-,-,-,-,-,-,0.58,release_1_4.rst
-route-19,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,make signoff at 519dd52 in a fresh clone (release 1.4 run; stages to 5_2_route equal to route-18 as DEF and guides; not finished in the session),-,-,-,-,-,-,-,-,release_1_4.rst
+route-19,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,make signoff at 519dd52 in a fresh clone (stages to 5_2_route equal to route-18 as DEF and guides; ended with its session before the ECO finished),-,-,-,-,-,-,-,-,release_1_4.rst
 ci-19,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,.ci/run at 519dd52 in a fresh clone beside the checkout on 4 threads (ci: 17 passed; lock passed; 1900 s),-,-,-,-,-,-,-,-,release_1_4.rst
+route-20,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,make signoff at 519dd52 in a fresh clone then signoff --release (release 1.4 run; SIGNOFF PASS; every own check passed; rc 0 in 7843 s; views equal to route-18's),18.8,0.0,9.2,0,0,8027.7,57514,0.91,route-20_release.txt

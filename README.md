@@ -8,16 +8,16 @@ a row.
 
 ![routed layout](runs/dpd_routed_small.png)
 
-Figures come from run `route-18`: `make gds timing-final views` in a fresh clone of commit 9038316 with
-empty build and home folders, on 8 threads, then `signoff run signoff/dpd.toml --record` on its database,
-which ended SIGNOFF PASS with 29 checks. Commit 519dd52 holds that record, its views and this picture.
-Every own check of `make signoff`, each with its test, passed on route-18 (`runs/release_1_4.rst`). The
-release run itself, one clean `make signoff` in a fresh clone of 519dd52 and `--release` on its database,
-has not run to its end yet (Status). Power is sign-off's at TT over the traffic window of the workload run,
+Figures come from run `route-20`, the release run of 1.4: `make signoff` in a fresh clone of commit 519dd52
+with empty build and home folders, on 8 threads, which ended SIGNOFF PASS (31 checks passed; antenna, levels
+and faults not applicable) with every own check and its test passing and make's exit status 0, then
+`signoff run signoff/dpd.toml --release` on its database, which passed (`runs/route-20_release.txt`).
+Commit 519dd52 holds the record, views and picture of the build run `route-18` (commit 9038316);
+route-20 rebuilt the same LEF and Liberty byte for byte and each of the 17 recorded figures equal. Power is sign-off's at TT over the traffic window of the workload run,
 the 1,365 cycles from the first output sample to the last input sample (the plan, Power figure). The SRAM
 macros have a typical Liberty only, so every timing and power figure that rests on them is an estimate.
 
-| target (specification) | measured in route-18 | source | met |
+| target (specification) | measured in route-20 | source | met |
 |---|---|---|---|
 | core_clk 1.0 GHz, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | +18.8 ps worst slack (func, a rotator of the inverse transform) | sign-off slack | yes |
 | hold at FF, 8 ps uncertainty | +9.2 ps (the output buffer's read enable into its RAM's `ren_in`), both modes | sign-off slack | yes |
@@ -48,14 +48,12 @@ macros have a typical Liberty only, so every timing and power figure that rests 
 
 ## Status
 
-Release 1.3 (commit 96617ff, run `route-17`) is the last release signed off by one clean `make signoff`
-and `--release`. Release 1.4, the power recovery, is built and signed off on its build run: route-18 at
-commit 9038316 ended SIGNOFF PASS with `--record`, and every own check of `make signoff` and its test
-passed on it. Its release run, `make signoff` in a fresh clone of commit 519dd52 with empty build and home
-folders and then `--release` on that database, takes about four and a half hours on this machine (the flow
-alone took 202 minutes in route-18) and has not run to its end: run `route-19` was started and did not
-finish in the session. Until it ends with SIGNOFF PASS, make's exit status 0 and `--release` passing,
-release 1.4 is a candidate, not a release.
+Release 1.4, the power recovery, is signed off at commit 519dd52. Its build run route-18 (commit 9038316)
+ended SIGNOFF PASS with `--record`; its release run route-20, one clean `make signoff` in a fresh clone of
+519dd52 with empty build and home folders, ended SIGNOFF PASS with every own check passing and make's exit
+status 0 after 7,843 s (131 minutes), and
+`--release` passed on its database in 13 minutes. `signoff lock` passes in the checkout. The commits after
+519dd52 change documents only.
 
 Release 1.4 against release 1.3, each with its record (`runs/release_1_4.rst`):
 - each of the six register files' 12 clock pins is clocked through an `ICGx5p33DC_ASAP7_75t_L` of its own,
@@ -72,7 +70,7 @@ Release 1.4 against release 1.3, each with its record (`runs/release_1_4.rst`):
 - sign-off's power and IR are counted over the traffic window. Over that window the power fell from 77.871
   to 59.296 mW, and over the whole run from 70.394 to 43.350 mW.
 
-Closed (on route-18 unless named):
+Closed (on route-20 unless named):
 - function: twelve bench runs bit-exact against the NumPy model, unchanged from release 1.3 and locked;
   99.805% of lines (1024 of 1026) and 99.594% of branches (491 of 493); in the default draw 28 of 30
   mutants and 19 of 20 in control logic caught (run ci-18). Gate simulation of both netlists from random and
@@ -93,9 +91,10 @@ Closed (on route-18 unless named):
   `ci: 17 passed, 0 failed` after 1,900 s on 4 threads (run ci-19; ci-18 at 9038316 took 1,881 s).
 
 Open:
-- the release run of 1.4 (above). Route-18's and route-19's databases are equal as DEF and guides from the
-  floorplan to detailed routing, and the later stages were not compared, since route-19 did not finish
-  (`runs/release_1_4.rst`, Repeatability).
+- route-18's build folder was lost with its machine, so route-20's databases were not compared with it stage
+  by stage; route-20's views equal the committed ones and its recorded figures equal route-18's. Route-19,
+  an earlier release attempt that did not finish, was equal to route-18 as DEF and guides up to detailed
+  routing (`runs/release_1_4.rst`, Repeatability).
 - the aim of 20 mW below release 1.3 is missed by 1.4 mW. The framer's and the equalizer's read ports stay
   enabled in every cycle of traffic (2.69 mW each), and the gain tables' and output buffer's ports at the
   sample rate; the plan (Memories) says why. The idle register groups left on `core_clk` draw about
@@ -149,7 +148,8 @@ Open:
   the capture reset rule is checked by our own `make check-ram-writes`, not by sign-off, and no proof shows
   that no other input sequence writes late.
 - the lock check was not applicable in route-18's and ci-18's clones, which sit outside the project's
-  checkout; it passed in ci-19's clone beside the checkout, and `signoff lock` passes in the checkout.
+  checkout; it passed in ci-19's and route-20's clones beside the checkout, and `signoff lock` passes in the
+  checkout.
 
 ## Hand-off views
 
@@ -169,7 +169,7 @@ Sign-off compares the committed LEF and Liberty with a fresh build (`[[rebuilt]]
 
 | release | commit | run | what it brought |
 |---|---|---|---|
-| 1.4 (candidate) | 519dd52 | `route-18` (build of 9038316 with `--record`); the release run `route-19` has not ended | register-file clock gates, qualified port enables and a chain-unit gate, a clock tree without dummy loads, scan chains ordered along the tree and a `scan_en` tree, an ECO that routes only its changed nets with a hold pass on its own extraction; power over the traffic window 77.871 to 59.296 mW |
+| 1.4 | 519dd52 | `route-20` (views and record from `route-18`, the build of 9038316) | register-file clock gates, qualified port enables and a chain-unit gate, a clock tree without dummy loads, scan chains ordered along the tree and a `scan_en` tree, an ECO that routes only its changed nets with a hold pass on its own extraction; power over the traffic window 77.871 to 59.296 mW |
 | 1.3 | 96617ff | `route-17` (views and record from `route-15`) | a flow that repeats itself on 8 threads, the training engine's capture registers cleared at reset with a RAM write check, hold repair that keeps setup margin, ECO margins from measured gaps, models measured on the routed macro at each load, one clean `make signoff` to SIGNOFF PASS |
 | 1.2 | 470d299 | `route-12` (views and sign-off at 9bff271) | the training engine's pipeline reset at reset (a bug that the new `errors` run found), twelve bench runs with the cases that catch 11 more mutants, the survivors' record, the power and area breakdown |
 | 1.1 | 5d3aad2 | `route-08` | the clock entry buffer, `scan_en` timed in mode shift and in the flow, models within 10 ps at every corner with `scan_en`'s arcs, a model check that catches its bad model, an ECO stage that routes every net again and a frozen check on it |
@@ -189,7 +189,7 @@ Python 3 with NumPy and pytest, and the OpenROAD flow scripts' ASAP7 platform un
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,900 s from `.ci/run` in a fresh clone of commit 519dd52 with empty build and home folders, on 4 threads beside the release run (run ci-19, with the lock check passing); the commits after it change documents only |
-| `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; outside CI. It runs on 8 threads and refuses any other `THREADS`, since runs repeat exactly only at a fixed count. Route-17 (release 1.3) took 8,473 s (141 minutes) with make's exit status 0, on a machine shared with other runs; on this release's flow the build alone took 202 minutes in route-18, with 74 of them in the ECO |
+| `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; outside CI. It runs on 8 threads and refuses any other `THREADS`, since runs repeat exactly only at a fixed count. Route-20 (release 1.4) took 7,843 s (131 minutes) with make's exit status 0 and a peak of 30 GB; the same build took 202 minutes in route-18 on another machine, with 74 of them in the ECO (39 in route-20) |
 | `make compare-builds COMPARE_A=... COMPARE_B=...` | compares two build folders stage by stage: each database written out as DEF with its global-route guides, the netlists, parasitics, GDS and views, with dates masked; `make test-compare-builds` shows it failing on a mirrored macro and a changed gate |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each; a stage reruns when the content of its inputs changes (its script, the settings files it names, the constraints) |
 | `make views` | the hand-off views from the final database into `build/views/`; `make views-commit` copies the LEF and Liberty files into `views/` |
