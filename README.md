@@ -87,8 +87,8 @@ Closed (on route-20 unless named):
   hold pass reads its own extraction.
 - hand-off: GDS, LEF, Liberty at SS, TT and FF with `scan_en`'s arcs of mode shift, netlist, SPEF and SDC
   (`make views`), the models within 1.0 ps of the routed macro at every corner.
-- CI: `.ci/run` in a fresh clone of 519dd52 with empty build and home folders printed
-  `ci: 17 passed, 0 failed` after 1,900 s on 4 threads (run ci-19; ci-18 at 9038316 took 1,881 s).
+- CI: `.ci/run` in a fresh clone of a69b9a5 with empty build and home folders printed
+  `ci: 17 passed, 0 failed` after 1,056 s (run ci-20; ci-19 at 519dd52 took 1,900 s on another machine).
 
 Open:
 - route-18's build folder was lost with its machine, so route-20's databases were not compared with it stage
@@ -188,7 +188,7 @@ Python 3 with NumPy and pytest, and the OpenROAD flow scripts' ASAP7 platform un
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,900 s from `.ci/run` in a fresh clone of commit 519dd52 with empty build and home folders, on 4 threads beside the release run (run ci-19, with the lock check passing); the commits after it change documents only |
+| `make ci` | the test command: the model's tests, the unit benches, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its floorplan and constraint checks, sign-off's early checks on the placed database, the four-state and scan shift checks, the IR feed points on the placed database, the target, abutted-timing, row, feed-point and build-comparison checks on their bad inputs, and last the training RAM write check with its test; it ends with `ci: 17 passed, 0 failed`. It printed `ci: 17 passed, 0 failed` after 1,056 s from `.ci/run` in a fresh clone of commit a69b9a5 beside the checkout with empty build and home folders, alone on the machine (run ci-20, with the lock check passing); ci-19 at 519dd52 took 1,900 s beside the release build on another machine; the commits after a69b9a5 change documents only |
 | `make signoff` | rebuilds every stage from an empty build folder to GDS, the ECO and the hand-off views, runs the whole sign-off in both modes (func, shift) and our own checks; outside CI. It runs on 8 threads and refuses any other `THREADS`, since runs repeat exactly only at a fixed count. Route-20 (release 1.4) took 7,843 s (131 minutes) with make's exit status 0 and a peak of 30 GB; the same build took 202 minutes in route-18 on another machine, with 74 of them in the ECO (39 in route-20) |
 | `make compare-builds COMPARE_A=... COMPARE_B=...` | compares two build folders stage by stage: each database written out as DEF with its global-route guides, the netlists, parasitics, GDS and views, with dates masked; `make test-compare-builds` shows it failing on a mirrored macro and a changed gate |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | one stage each; a stage reruns when the content of its inputs changes (its script, the settings files it names, the constraints) |
