@@ -68,6 +68,9 @@ route-20    519dd52: ``make signoff`` in a fresh clone   the release run: SIGNOF
             signoff/dpd.toml --release`` on its          7,843 s (route 30 and ECO 39 minutes), peak 30 GB;
             database                                     ``--release`` SIGNOFF PASS in 13 minutes
                                                          (``runs/route-20_release.txt``)
+ci-20       ``.ci/run`` at a69b9a5 in a fresh clone      ``ci: 17 passed, 0 failed`` after 1,056 s, lock
+            beside the checkout, empty build and home    check passed, alone on the machine
+            folders
 ==========  ===========================================  =================================================
 
 The records of runs rtl8-02 to rtl8-04 and rtl8-06 to rtl8-10 and of the clock tree's trial runs were lost

@@ -57,4 +57,4 @@ route-18-whole,RTL of 6b20c7e (gated register files and qualified enables),3,ABC
 route-19,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,make signoff at 519dd52 in a fresh clone (stages to 5_2_route equal to route-18 as DEF and guides; ended with its session before the ECO finished),-,-,-,-,-,-,-,-,release_1_4.rst
 ci-19,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,.ci/run at 519dd52 in a fresh clone beside the checkout on 4 threads (ci: 17 passed; lock passed; 1900 s),-,-,-,-,-,-,-,-,release_1_4.rst
 route-20,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,make signoff at 519dd52 in a fresh clone then signoff --release (release 1.4 run; SIGNOFF PASS; every own check passed; rc 0 in 7843 s; views equal to route-18's),18.8,0.0,9.2,0,0,8027.7,57514,0.91,route-20_release.txt
-ci-20,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,.ci/run at a69b9a5 in a fresh clone beside the checkout with empty build and home folders (ci: 17 passed; lock passed; 1056 s),-,-,-,-,-,-,-,-,route-20_release.txt
+ci-20,RTL of 6b20c7e (gated register files and qualified enables),3,ABC &nf map,.ci/run at a69b9a5 in a fresh clone beside the checkout with empty build and home folders (ci: 17 passed; lock passed; 1056 s),-,-,-,-,-,-,-,-,release_1_4.rst
